@@ -18,49 +18,36 @@ module fakeregfile_128x64 (
   reg  [63:0] read_word;
   integer     word;
 
-  // Edge records for read and write collisions
-  /* verilator lint_off BLKSEQ */
-  realtime    read_edge_time;
-  reg         read_edge_enable;
-  reg  [6:0]  read_edge_addr;
-  realtime    write_edge_time;
-  reg         write_edge_enable;
-  reg  [6:0]  write_edge_addr;
-  realtime    read_word_time;
-  realtime    collision_time;
+  // Each port records its own edge with nonblocking assignments, so the
+  // collision compare does not depend on which port the simulator runs first.
+  realtime    read_time;
+  reg         read_enable_q;
+  reg  [6:0]  read_addr_q;
+  realtime    write_time;
+  reg         write_enable_q;
+  reg  [6:0]  write_addr_q;
 
   initial begin
-    read_edge_time  = -1.0;
-    write_edge_time = -1.0;
-    read_word_time  = -2.0;
-    collision_time  = -3.0;
+    read_time  = -1.0;
+    write_time = -2.0;
   end
 
   // Read port
-  // Both ports note their edges, so a collision is found whichever port the
-  // simulator evaluates first.
   always @(posedge rclk) begin
-    read_edge_time   = $realtime;
-    read_edge_enable = ren_in;
-    read_edge_addr   = raddr_in;
-    read_word_time  <= $realtime;
-    if (ren_in === 1'b1 && ^raddr_in !== 1'bx) begin
-      if (write_edge_time == $realtime && write_edge_enable !== 1'b0 && write_edge_addr == raddr_in)
-        read_word <= {64{1'bx}};
-      else
-        read_word <= mem[raddr_in];
-    end else begin
+    read_time     <= $realtime;
+    read_enable_q <= ren_in;
+    read_addr_q   <= raddr_in;
+    if (ren_in === 1'b1 && ^raddr_in !== 1'bx)
+      read_word <= mem[raddr_in];
+    else
       read_word <= {64{1'bx}};
-    end
   end
 
   // Write port
   always @(posedge wclk) begin
-    write_edge_time   = $realtime;
-    write_edge_enable = wen_in;
-    write_edge_addr   = waddr_in;
-    if (read_edge_time == $realtime && read_edge_enable === 1'b1 && wen_in !== 1'b0 && read_edge_addr == waddr_in)
-      collision_time = $realtime;
+    write_time     <= $realtime;
+    write_enable_q <= wen_in;
+    write_addr_q   <= waddr_in;
     if (wen_in === 1'b1 && ^waddr_in !== 1'bx) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end else if (wen_in !== 1'b0) begin
@@ -69,8 +56,8 @@ module fakeregfile_128x64 (
     end
   end
 
-  /* verilator lint_on BLKSEQ */
-
-  assign rdata_out = (collision_time == read_word_time) ? {64{1'bx}} : read_word;
+  // A read of the word written on the same edge is undefined
+  assign rdata_out = (read_time == write_time && read_enable_q === 1'b1 && write_enable_q !== 1'b0
+                      && read_addr_q == write_addr_q) ? {64{1'bx}} : read_word;
 
 endmodule

@@ -1,12 +1,12 @@
 // ----------------------------------------------------------------------------
-// clock_gate.sv  ASAP7 integrated clock gate, synthesis only
+// clock_gate.v  Clock gate wrapper mapped onto the kit's ICG
 // ----------------------------------------------------------------------------
-
-module clock_gate (
-  input  logic clk,
-  input  logic enable,
-  input  logic test_enable,
-  output logic gated_clk
+(* techmap_celltype = "clock_gate" *)
+module clock_gate_icg (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
 );
 
   ICGx1_ASAP7_75t_R u_icg (

@@ -1,0 +1,189 @@
+..
+   ----------------------------------------------------------------------------
+   specification.rst  Architecture, floorplan and clocking of ohp_slice
+   ----------------------------------------------------------------------------
+
+==========================================
+Ponteland-OHP slice specification
+==========================================
+
+The slice ``ohp_slice`` is the egress ODU overhead insertion block of a
+6.4 Tb/s OTN switch. The chip carries eight slices and 4,096 ODU contexts, and
+each slice sources the PM, TCM and APS/PCC overhead and the GCC1 and GCC2
+channels of up to 512 ODUs of any rate. It takes one 1,024-bit flit per core_clk
+cycle at 1.0 GHz (1.024 Tb/s raw for 800 Gb/s of ODU traffic) and delivers it a
+constant 9 cycles later. It is implemented flat in ASAP7 with 19 SRAM macros.
+
+What is seen at the ports and registers is specified in the interface document
+(``interface.rst``). This document gives the architecture, the floorplan and the
+clocking, and derives the main sizes and margins.
+
+1 Clocks and modes
+==================
+
+The slice has three asynchronous functional clocks and one scan clock. The
+clocks and their limits are listed in the table below.
+
+.. table:: Clocks
+
+   ==========  ========  =====================  =========================================
+   Clock       Period    Uncertainty setup/hold Loads
+   ==========  ========  =====================  =========================================
+   core_clk    1.0 ns    30 / 8 ps              datapath, macro read sides, core registers
+   msg_clk     2.0 ns    60 / 8 ps              message register, FIFO write sides
+   cfg_clk     10 ns     300 / 8 ps             register port handshake
+   scan_clk    10 ns     300 / 8 ps             mode ``shift``, on all three clock ports
+   ==========  ========  =====================  =========================================
+
+Mode ``func`` times the three functional clocks as asynchronous to each other.
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` at the
+smaller of the two periods and has its hold check removed. Mode ``shift`` holds
+``scan_en`` and ``scan_mode`` at 1 and times every register on scan_clk over 16
+chains. The test ports carry false paths in ``func``, because the tester drives
+them only in shift.
+
+Setup is signed off at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
+and fast corners, with a 5% on-chip variation derate on cells and nets. The
+macros have only a typical Liberty view. Their delays are therefore scaled to
+each corner before the variation derate, by 1.3 at the slow corner and 0.77 at
+the fast one (buffer delay scales by about 1.7 between the two), which gives the
+derates in the table below.
+
+.. table:: Macro derates
+
+   =========  =====  =====  ===========================================
+   Corner     Late   Early  Basis
+   =========  =====  =====  ===========================================
+   slow       1.365  0.90   1.3 x 1.05 late, 10% typical-view derate early
+   typical    1.10   0.90   10% typical-view derate
+   fast       1.10   0.73   0.77 x 0.95 early, 10% typical-view derate late
+   =========  =====  =====  ===========================================
+
+2 Architecture
+==============
+
+2.1 Pipeline
+------------
+
+The datapath is a delay pipe of the full flit and its sideband, beside which a
+narrow control pipe reads the stores and builds the overhead bytes. Only bytes
+0 to 13 of a row-start flit can change. The stages are listed below.
+
+.. table:: Pipeline stages
+
+   ======  ==============================================  =================
+   Stage   Overhead lane and control                       Wide pipe
+   ======  ==============================================  =================
+   S0      input register, sideband decode, OPU mask       input register
+   S1      context and GCC queue read data                 BIP-8 fold
+   S2      context word and queue words registered         BIP-8 fold
+   S3      APS read, BIP read-modify-write, framer 1       delay
+   S4      APS lane select, PM/TCM bytes, framer 2         delay
+   S5      framer 3                                        delay
+   S6      framer 4                                        delay
+   S7      overhead merge, masked context write-back       delay
+   S8      lane registered                                 delay
+   S9      output register                                 output register
+   ======  ==============================================  =================
+
+2.2 Units
+---------
+
+The RTL has one module per file. Every macro, clock gate and synchronizer sits
+behind a wrapper. The units are listed below.
+
+.. table:: Units
+
+   ==================  ==========================================================
+   Unit                Function
+   ==================  ==========================================================
+   flit_ingress        input registers, sideband checks, OPU mask, BIP-8 fold
+   delay_pipe          full-width delay stages, clock-gated per stage by valid
+   context_store       context macros, datapath and host ports, clear sweep
+   bip_store           BIP macro, read-modify-write with row forwarding
+   pmtcm_builder       BIP-8, BEI/BIAE and STAT bytes of PM and TCM1 to TCM6
+   aps_inserter        APS/PCC table macros, APS engine, row 4 columns 5 to 8
+   gcc_framer          GCC queue macros, append engine, two framers
+   hdlc_framer         one channel's 16 framer steps in four stages
+   oh_merge            overhead lane merge and output registers
+   event_counters      the eight event counters
+   msg_port            message register, type routing, two asynchronous FIFOs
+   cfg_port            register handshake, synchronizers, register decode
+   wrappers            sram_1r1w_128x64, sram_1p_256x128, clock_gate,
+                       sync_cell, reset_sync
+   ==================  ==========================================================
+
+2.3 Memories
+------------
+
+The 19 macros are the ASAP7 platform's ``fakeregfile_128x64`` (1R1W, 8.36 by
+33.6 um) and ``fakeram_256x128`` (single port, 16.72 by 84.0 um). Their use is
+shown in the table below.
+
+.. table:: Stores
+
+   ===========  ==================  =====  ==================================================
+   Store        Macro               Count  Organization
+   ===========  ==================  =====  ==================================================
+   Context      fakeregfile_128x64  8      512 x 128 bits, bank = ODU[8:7], two 64-bit halves
+   BIP          fakeregfile_128x64  1      row = ODU[8:2], 16-bit quarter = ODU[1:0]
+   APS/PCC      fakeram_256x128     4      macro = ODU[8:7], word = {ODU[6:0], level[2]}
+   GCC queues   fakeram_256x128     4      macro = {channel, ODU[8]}, word = ODU[7:0]
+   FIFOs        fakeregfile_128x64  2      128 messages each, write msg_clk, read core_clk
+   ===========  ==================  =====  ==================================================
+
+The context word holds the fields below. Each field has one writer, except the
+BEI/BIAE values, which the datapath clears after a BEI count has been sent. Every
+write uses the bit mask, so the datapath and the host never overwrite each
+other's bits.
+
+.. table:: Context word
+
+   =========  =====  ===========================================  ===================
+   Bits       Width  Field                                        Writer
+   =========  =====  ===========================================  ===================
+   [2:0]      3      phase, MFAS bits 6 to 8 of row 1             datapath
+   [3]        1      phase valid                                  datapath
+   [11:4]     8      bip_ins, the BIP-8 of frame i-2              datapath
+   [67:12]    56     per level: enable, STAT, BEI/BIAE            host (BEI: both)
+   [97:68]    30     GCC1 framer state                            datapath
+   [127:98]   30     GCC2 framer state                            datapath
+   =========  =====  ===========================================  ===================
+
+A GCC queue word is two 64-bit slots. Each holds up to six bytes, their count,
+a frame-start flag, a frame-end flag and a written toggle, and slot 0 also holds
+the channel's discard flag. A slot is full while its written toggle differs from
+the consumed toggle in the context, and the head slot is the exclusive OR of the
+two consumed toggles, so neither the append engine nor the framer needs a pointer
+of the other's.
+
+3 Timing budgets
+================
+
+The binding paths and their budgets at the slow corner are derived below.
+
+- BIP read-modify-write in one cycle. The macro's 218 ps clock to output becomes
+  298 ps after the slow-corner derate, and its write setup 68 ps. Of the 970 ps
+  left after uncertainty, 604 ps remain for the quarter select, the forward mux,
+  the XOR and the wires to and from the macro.
+- Context read data to the APS macro address. The context word is registered in
+  S2 first, so the macro path (298 ps plus wire) ends at a register, and the S2
+  register drives the APS address across the floorplan in a full cycle.
+- The HDLC framer's serial dependence of 16 steps is split over four stages of
+  four steps.
+- The BIP-8 fold gathers 1,024 bits from the height of the west column over two
+  stages.
+
+The port budgets are counted from the mean clock arrival at the port registers.
+
+.. table:: Port budgets
+
+   ==============  ==============  ===============  ==================
+   Interface       Input min/max   Output min/max   Driver / load
+   ==============  ==============  ===============  ==================
+   Flit input      40 / 400 ps                      BUFx4_ASAP7_75t_L
+   Flit output                     0 / 500 ps       10 fF
+   Message         0 / 900 ps      0 / 900 ps       BUFx4, 5 fF
+   Register        0 / 5 ns        0 / 5 ns         BUFx4, 5 fF
+   Test (shift)    0 / 2.5 ns      0 / 2.5 ns       BUFx4, 5 fF
+   ==============  ==============  ===============  ==================
