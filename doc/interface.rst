@@ -155,7 +155,7 @@ Flits of one ODU arrive in frame order, and the row starts of one ODU are at lea
 
 Every flit sampled with ``flit_in_valid`` high outside a core reset appears at
 the output exactly ``LATENCY`` cycles later, with its sideband unchanged and in
-the same order. ``LATENCY`` is 9 cycles in this implementation and never more
+the same order. ``LATENCY`` is 8 cycles in this implementation and never more
 than 12. While ``flit_out_valid`` is low, the output data and sideband keep their
 last values.
 

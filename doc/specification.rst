@@ -12,7 +12,7 @@ The slice ``ohp_slice`` is the egress ODU overhead insertion block of a
 each slice sources the PM, TCM and APS/PCC overhead and the GCC1 and GCC2
 channels of up to 512 ODUs of any rate. It takes one 1,024-bit flit per core_clk
 cycle at 1.0 GHz (1.024 Tb/s raw for 800 Gb/s of ODU traffic) and delivers it a
-constant 9 cycles later. It is implemented flat in ASAP7 with 19 SRAM macros.
+constant 8 cycles later. It is implemented flat in ASAP7 with 19 SRAM macros.
 
 What is seen at the ports and registers is specified in the interface document
 (``interface.rst``). This document gives the architecture, the floorplan and the
@@ -82,8 +82,7 @@ narrow control pipe reads the stores and builds the overhead bytes. Only bytes
    S5      framer 3                                        delay
    S6      framer 4                                        delay
    S7      overhead merge, masked context write-back       delay
-   S8      lane registered                                 delay
-   S9      output register                                 output register
+   S8      output register                                 output register
    ======  ==============================================  =================
 
 2.2 Units

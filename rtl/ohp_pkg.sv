@@ -11,7 +11,7 @@ package ohp_pkg;
   localparam int OH_BYTES   = 14;
 
   // Pipeline
-  localparam int LATENCY    = 9;
+  localparam int LATENCY    = 8;
   localparam int GCC_STAGES = 4;
 
   // Context word
