@@ -143,7 +143,11 @@ module aps_inserter
         engine_read_word = read_data[macro];
       end
     end
-    engine_read_word[32*engine_level[1:0] +: 32] = engine_value;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (engine_level[1:0] == 2'(lane)) begin
+        engine_read_word[32*lane +: 32] = engine_value;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

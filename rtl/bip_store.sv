@@ -82,8 +82,12 @@ module bip_store
   always_comb begin
     new_row      = old_row;
     quarter_mask = '0;
-    new_row[QUARTER_BITS*odu_s3[1:0] +: QUARTER_BITS]      = new_quarter;
-    quarter_mask[QUARTER_BITS*odu_s3[1:0] +: QUARTER_BITS] = '1;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      if (odu_s3[1:0] == 2'(quarter)) begin
+        new_row[QUARTER_BITS*quarter +: QUARTER_BITS]      = new_quarter;
+        quarter_mask[QUARTER_BITS*quarter +: QUARTER_BITS] = '1;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -131,9 +131,11 @@ module gcc_framer
   // slot sets it.
   always_comb begin
     new_word = word;
-    if (tail_free) begin
-      new_word[SLOT_BITS*tail +: SLOT_BITS]  = job_slot;
-      new_word[SLOT_BITS*tail + SLOT_WRITTEN] = ~word[SLOT_BITS*tail + SLOT_WRITTEN];
+    for (int slot = 0; slot < 2; slot++) begin
+      if (tail_free && tail == 1'(slot)) begin
+        new_word[SLOT_BITS*slot +: SLOT_BITS]  = job_slot;
+        new_word[SLOT_BITS*slot + SLOT_WRITTEN] = ~word[SLOT_BITS*slot + SLOT_WRITTEN];
+      end
     end
     new_word[SLOT_DISCARD] = drop_full;
   end
