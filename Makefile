@@ -24,7 +24,7 @@ FLOW_TCL     := flow/platform.tcl flow/open.tcl
 SDC          := $(wildcard constraints/*.sdc)
 
 .PHONY: all ci ci-flow synth floorplan place picture check-floorplan early timing \
-        libs bench model signoff clean-flow
+        libs bench bench-384 signoff clean-flow
 
 all: place picture
 
@@ -132,17 +132,30 @@ ci-flow: $(B)/placed.odb
 	$(MAKE) check-floorplan
 	$(MAKE) early
 
+# CI: sign-off's function checks on the RTL, then the flow through placement
 ci:
-	$(SIGNOFF) --only lock,design,bench
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci -j $(FLOW_THREADS)
 	$(MAKE) ci-flow
 
 # ============================================================================
-# Benches, models and sign-off
+# Benches and sign-off
 # ============================================================================
 
-bench model signoff:
-	@if [ -x scripts/$@.sh ]; then scripts/$@.sh; \
-	else echo "make $@: scripts/$@.sh does not exist yet" >&2; exit 1; fi
+# The testbench on the RTL at 512 contexts, and at 384 (the bench reads the
+# count from the ID register)
+bench:
+	scripts/bench.sh 512
+
+bench-384:
+	scripts/bench.sh 384
+
+# Every level from a clean checkout to GDS, then sign-off and the own checks
+signoff: final views
+	status=0; \
+	$(SIGNOFF) -j $(FLOW_THREADS) || status=1; \
+	$(MAKE) backend-checks || status=1; \
+	$(MAKE) bench-384 || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(B)/synth $(B)/*.odb $(B)/*.def $(B)/*.png $(B)/logs $(B)/reports $(B)/stage_times.txt

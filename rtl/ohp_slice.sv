@@ -2,10 +2,15 @@
 // ohp_slice.sv  ODU overhead insertion slice, top level
 // ----------------------------------------------------------------------------
 
+// Context count, 384 or 512; the release build keeps 512
+`ifndef OHP_NUM_ODU
+`define OHP_NUM_ODU 512
+`endif
+
 module ohp_slice
   import ohp_pkg::*;
 #(
-  parameter int NUM_ODU = 512
+  parameter int NUM_ODU = `OHP_NUM_ODU
 ) (
   input  logic                 core_clk,
   input  logic                 msg_clk,
@@ -359,7 +364,7 @@ module ohp_slice
   );
 
   // ==========================================================================
-  // Overhead merge and output registers, S7 to S9
+  // Overhead merge and output registers
   // ==========================================================================
 
   oh_merge u_oh_merge (
