@@ -132,9 +132,10 @@ ci-flow: $(B)/placed.odb
 	$(MAKE) check-floorplan
 	$(MAKE) early
 
-# CI: sign-off's function checks on the RTL, then the flow through placement
+# CI: sign-off's function checks on the RTL (coverage from RTL freeze on),
+# then the flow through placement
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci -j $(FLOW_THREADS)
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(FLOW_THREADS)
 	$(MAKE) ci-flow
 
 # ============================================================================

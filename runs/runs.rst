@@ -76,6 +76,46 @@ standard-cell area without tap cells.
      - n/a
      - 8,705
      - below
+   * - r6
+     - 424bb46
+     - detailed placement
+     - +8.9
+     - 0
+     - +19.6
+     - n/a
+     - n/a
+     - 8,297
+     - r6_placement.rst
+   * - b1
+     - d9fe5f3
+     - clock tree and repair
+     - +1.5
+     - 0
+     - +1.9
+     - n/a
+     - n/a
+     - 10,088
+     - b1_clock_tree.rst
+   * - b2a
+     - d9fe5f3
+     - global route (25% reserve)
+     - -452.7
+     - -26,853
+     - -27.2
+     - 0
+     - n/a
+     - 10,088
+     - b2_global_route.rst
+   * - b2b
+     - d9fe5f3
+     - global route (15% above M3)
+     - -14.0
+     - -49
+     - -14.5
+     - 0
+     - n/a
+     - 10,097
+     - b2_global_route.rst
 
 Run r5 was ``make ci-flow`` in an empty build folder, as CI runs it. Its
 RTL hash differs from r4's, but synthesis gave the same 52,346 cells and
@@ -85,3 +125,10 @@ placement, and the floorplan check and the early sign-off run after that.
 
 The floorplan check was also run once on a database with a moved pin, to
 see it fail (floorplan_check_moved_pin.rst).
+
+Runs b1 on continue from the r3 placement (RTL d9fe5f3), not from r5. From
+b1 on, WNS and TNS are for setup at SS over all clocks, hold is the worst
+hold slack at FF, and area is the standard-cell area with clock, repair and
+hold buffers. Rows b2a and b2b are on global-route parasitics, b2a before
+any repair there and b2b after the setup repair. The project's own checks were each seen to fail
+once on a bad input (own_checks.rst).

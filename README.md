@@ -1,0 +1,78 @@
+# Ponteland-OHP slice
+
+`ohp_slice` is the egress ODU overhead insertion slice of a 6.4 Tb/s OTN
+switch. It takes one 1,024-bit flit per cycle at 1.0 GHz, sources the PM and
+TCM1 to TCM6 BIP-8, BEI/BIAE and STAT fields, the APS/PCC bytes and the GCC1 and
+GCC2 HDLC channels of up to 512 ODUs, and delivers every flit 8 cycles later.
+It is built flat in ASAP7 with 19 SRAM macros and about 50,000 cells, by the
+Yosys and OpenROAD Tcl flow in `flow/`.
+
+<img src="runs/placed.png" width="260" alt="Placed ohp_slice: flit pins west and east, APS and GCC macros in the centre, context and BIP macros along the south edge, keep-out in the south-east corner">
+
+The design is **not signed off**: the clock tree, routing, GDS and the full
+sign-off run are still open (see below).
+
+## Targets and results
+
+The figures come from commit `0316afd` and later commits of this branch, as
+each row's run names. Placement figures are at the slow corner with ideal
+clocks and placement parasitics.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput | 1 flit per cycle | 1.000 | bench `workload` (`signoff --only bench`) |
+| Latency | at most 12 cycles, the same for every flit | 8, spread 0 | bench, all twelve runs |
+| Contexts and macros | 384 to 512 contexts | 512, 19 macros | design |
+| Size | about 50,000 cells | 50,242 synthesized, 54,040 placed | r6 |
+| Starting utilization | 52% | 51.76% | r6 |
+| Outline | 1.5 times as tall as wide | 176.688 x 265.680 um (1.504) | r6 |
+| Flit pins | M4 and M6, west in, east out | 634 on M4, 404 on M6 each edge | r6 |
+| Setup, core_clk, SS | no negative slack | +8.9 ps placed | r6 |
+| Hold, SS | no negative slack | +19.6 ps placed | r6 |
+| SLVT share | at most 32% of cells | 3.9% placed | r6 |
+| Coverage | 90% of lines and branches | 100% lines, 99.0% branches | `signoff --only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 90.0% | `signoff --only mutants` |
+| Insertion delay, skew | 350 ps, 80 ps | open | clock tree not final |
+| Scheduled latency | within 15 ps at SS and FF | open | clock tree not final |
+| Hold buffers | under 10% of cell area | open | not routed |
+| Static IR drop | 3% per rail | open | not routed |
+| DRC, LVS | clean | open | no GDS yet |
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, wrappers for macros, clock gates and synchronizers |
+| `models/` | simulation models of the two kit macros |
+| `tb/` | self-checking testbench and reference model |
+| `constraints/` | SDC of modes `func` and `shift`, by clock and interface |
+| `flow/` | one Yosys or OpenROAD script per stage, driven by the Makefile |
+| `scripts/` | own checks: floorplan, clocks, hold buffers, Vt mix, scan shift, four-state reset |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface, design review, verification, integration notes |
+| `runs/` | runs table, run records and pictures |
+
+## Tools and test command
+
+The project needs the `signoff` command (sign-off of this block), Verilator,
+Yosys with `read_slang`, OpenROAD, KLayout, Icarus Verilog, `jq` and tcllib,
+and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs sign-off's lock, design, bench, coverage and mutant checks on the RTL
+and then the flow through detailed placement, the floorplan check and
+`signoff run --early` on the placed database. `make bench` and `make bench-384`
+run the testbench at 512 and 384 contexts, and `make signoff` builds the GDS
+and runs the whole sign-off with the own checks.
+
+## State
+
+RTL freeze is declared: the RTL changes only with a reason from a report, a
+review or a failing test. Closed: specification, review table, reference model,
+RTL, testbench (twelve runs, all passing at 512 and 384 contexts), mutants and
+coverage in CI, and placement on the designed floorplan at 1.0 GHz. Open: the
+clock tree with its schedule, routing, GDS, hand-off views and the full
+sign-off, listed in `signoff/pending` as they are run.
