@@ -186,3 +186,110 @@ The port budgets are counted from the mean clock arrival at the port registers.
    Register        0 / 5 ns        0 / 5 ns         BUFx4, 5 fF
    Test (shift)    0 / 2.5 ns      0 / 2.5 ns       BUFx4, 5 fF
    ==============  ==============  ===============  ==================
+
+4 Floorplan
+===========
+
+4.1 Outline
+-----------
+
+The outline is derived from the synthesized netlist by the floorplan script.
+Starting utilization is the standard-cell area with scan flip-flops plus the
+macro area, over the core less the keep-out, and the target is 52%. The core
+is 1.5 times as tall as wide and sits 2.16 um inside the die. The keep-out
+takes a fifth of the width by a quarter of the height in the south-east
+corner. The figures of run r6 are given in the table below.
+
+.. table:: Outline of run r6
+
+   ==============================  ========================
+   Figure                          Value
+   ==============================  ========================
+   Standard cells, scan included   7,887.7 um2
+   Macros                          14,325.7 um2
+   Core less keep-out              42,918.1 um2
+   Starting utilization            51.76%
+   Die                             176.688 x 265.680 um
+   Core                            172.368 x 261.360 um
+   Keep-out (x, y from the SW)     141.3 to 176.7, 0 to 66.4 um
+   ==============================  ========================
+
+4.2 Regions
+-----------
+
+The regions follow the data flow. Every macro has its pins on its west edge,
+so each pair of macros faces pin to pin, the west one mirrored about its
+vertical axis, with a 10 um channel between them for the pair's muxes and
+address registers.
+
+- West column: flit input registers and the first BIP-8 fold level, next to
+  the input pins.
+- East column, above the keep-out: overhead merge and output registers, next
+  to the output pins.
+- Centre block: the eight 256x128 macros in two rows of two pairs, the APS
+  table in the south row next to the context stores and the GCC queues in the
+  north row.
+- South strip, west of the keep-out: the BIP macro and the eight context
+  macros in four pairs along the south edge, with the context pipeline, the
+  PM/TCM builder and the BIP read-modify-write above them.
+- North strip: the two FIFO macros, the message and register ports, and the
+  clock and test pins at the centre of the north edge.
+
+4.3 Pins
+--------
+
+The 1,038 flit pins of each side span the west and east edges above the
+keep-out, in the same order on both, so that each bit runs straight across.
+They are split between M4 at a 0.24 um pitch (634 pins) and M6 at a 0.32 um
+pitch (404 pins), clear of the M6 straps, because 1,038 pins on one layer do
+not fit in the 195 um of edge. The 189 pins of the north edge are placed with
+explicit shapes. The south edge has no pins.
+
+4.4 Layers
+----------
+
+Signal routing uses M2 to M7, clock nets M4 to M7, and every pin is on M4 or
+M6. The keep-out is a placement blockage and a routing blockage on M1 to M7.
+
+5 Power grid
+============
+
+The grid has M1 and M2 rails under the cells at the 0.54 um row pitch, M5
+straps (0.12 um) and M6 straps (0.288 um) at a 5.4 um pitch across the core
+and over the macros, and M7 straps (0.544 um at a 10.8 um pitch) that carry the
+block's supply pins. The macros' M4 supply bars are joined by the M5 straps
+that cross them. The V6 cuts between M6 and M7 are spaced 45 nm apart, as the
+rules require. The static drop is analysed with feed points every 20 um along
+each M7 strap, at 3 mW for each 1R1W macro (the FIFO macros, at 1.5 mW, are taken
+at the same master's 3 mW) and 4 mW for each 256x128 macro.
+
+6 Clock tree
+============
+
+The core_clk tree is built for the registers first, and the macro clock pins
+are joined after it at the latency their paths need. Insertion delay is at
+most 350 ps at every sink and skew at most 80 ps among the registers without
+a scheduled latency. Each scheduled group (macro clock pins or a register
+group) has an intended latency at SS and at FF in one Tcl table
+(``flow/clock_schedule.tcl``), because buffer delay scales by about 1.7
+between the corners, and the routed latency at each corner must lie within
+15 ps of that corner's figure. Clock nets are routed at double width and
+double spacing on M5 and above.
+
+7 Test
+======
+
+Every flip-flop outside the reset synchronizers is a scan flip-flop. Sixteen
+chains are stitched by location after global placement: one on the cfg_clk
+registers, one on the msg_clk registers and fourteen on core_clk, so that no
+chain crosses a clock tree, and no chain ends on a synchronizer's first stage.
+Clock gates pass the clock while ``scan_en`` is high. Memory test is out of
+scope.
+
+8 Design parameters
+===================
+
+``NUM_ODU`` is 512, the largest count that the 9-bit ODU number can name. At
+512 the slice has 19 macros and synthesizes to 50,242 cells (run r6), nearest
+to the planned 50,000 cells and 19 macros. The testbench also passes at 384
+contexts (``make bench-384``).
