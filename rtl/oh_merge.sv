@@ -56,7 +56,7 @@ module oh_merge
   end
 
   // ==========================================================================
-  // S8 to output register
+  // Output register
   // ==========================================================================
 
   logic [PIPE_BITS-1:0] pipe_in;
@@ -64,7 +64,8 @@ module oh_merge
 
   assign pipe_in = {lane_merged, data_s7[FLIT_BITS-LANE_BITS-1:0], sideband_s7};
 
-  // The last stage of this pipe is the output register
+  // The last stage, S(LATENCY) counted from the sampling edge, is the output
+  // register. Stages between S7 and it are plain delay.
   delay_pipe #(
     .WIDTH  (PIPE_BITS),
     .STAGES (LATENCY - 7)

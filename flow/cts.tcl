@@ -1,0 +1,302 @@
+# ----------------------------------------------------------------------------
+# cts.tcl  Register clock trees, then scheduled macro clocks
+# ----------------------------------------------------------------------------
+
+source flow/open.tcl
+source flow/clock_schedule.tcl
+stage_start cts
+
+read_physical_views
+read_timing_views slow
+read_db $build_dir/placed.odb
+read_constraints constraints/func.sdc
+set_wire_parasitics
+set block [ord::get_db_block]
+
+proc box_center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ============================================================================
+# Macro clock pins
+# ============================================================================
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the flops. Their clock pins are taken off the clock nets here
+# and joined to the finished register tree at their scheduled latency.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {$pin_name ni {clk rclk wclk}} continue
+        set full_name [$inst getName]/$pin_name
+        set group [schedule_group_of $full_name]
+        if {$group eq ""} { error "macro clock pin $full_name is in no scheduled group" }
+        dict lappend macro_pins $group [list $inst $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+foreach group [schedule_groups] {
+    if {![dict exists $macro_pins [dict get $group name]]} {
+        error "scheduled group [dict get $group name] matches no macro clock pin"
+    }
+}
+
+# ============================================================================
+# Register trees
+# ============================================================================
+
+# The clock gates drive trees of about a thousand flops each; the x1 RVT gate
+# that synthesis maps them to adds some 40 ps at SS, so they are upsized.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { $inst swapMaster $gate_master }
+}
+
+# SLVT buffers keep the insertion delay of the 14,000 flops under 350 ps.
+# Repeaters every 50 um on the long wires of the upper levels take some
+# 15 ps off the latest sinks.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
+    -sink_clustering_enable -balance_levels -distance_between_buffers 50 -apply_ndr none -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Port buffers
+# The port's own driver is a BUFx4, and the tree builder puts its root far
+# inside the core, so the port net would carry the whole trunk wire. A strong
+# buffer at each clock pin takes that wire over.
+set port_buffers {core_clk BUFx24_ASAP7_75t_SL msg_clk BUFx12f_ASAP7_75t_SL cfg_clk BUFx12f_ASAP7_75t_SL}
+set dbu [$block getDbUnitsPerMicron]
+foreach {port_name cell} $port_buffers {
+    lassign [box_center [[$block findBTerm $port_name] getBBox]] x y
+    insert_buffer -buffer_cell $cell -net $port_name -buffer_name ${port_name}_port_buffer \
+        -net_name ${port_name}_tree -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 2.0}]]
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# Register latency by clock
+proc register_latencies {clock_name} {
+    set values {}
+    global macro_names
+    foreach pin [all_registers -clock $clock_name -clock_pins] {
+        if {[[[$pin instance] cell] name] in $macro_names} continue
+        set latency [clock_pin_latency $pin]
+        if {$latency ne ""} { lappend values $latency }
+    }
+    return $values
+}
+
+foreach clock_name {core_clk msg_clk cfg_clk} {
+    set values [register_latencies $clock_name]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set register_mean($clock_name) $mean
+    puts [format "clock %-9s %6d registers, latency min %6.1f mean %6.1f max %6.1f ps" $clock_name \
+              [llength $values] [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+}
+
+# ============================================================================
+# Tap points
+# ============================================================================
+
+# A tap is an ungated net of a clock tree: the output of a tree buffer, not
+# of another join. Nets behind a clock gate are left out, because the gate's
+# delay and enable would then sit in the macro's clock path.
+proc tree_taps {clock_name} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm $clock_name] getNet]
+    set taps {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            if {[string match clkjoin_* [$inst getName]]} continue
+            set output [$inst findITerm Y]
+            set out_net [$output getNet]
+            if {$out_net eq "NULL"} continue
+            lappend taps [list $out_net [net_latency $out_net] {*}[net_origin $out_net]]
+            lappend pending $out_net
+        }
+    }
+    return $taps
+}
+
+# Latency at a tap net's driver
+proc net_latency {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [clock_pin_latency [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        }
+    }
+    return 0.0
+}
+
+# Location of a net's driver
+proc net_origin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [box_center [[$iterm getInst] getBBox]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        return [box_center [$bterm getBBox]]
+    }
+    return {0 0}
+}
+
+# The tap nearest in latency, within 200 um of the macro. The branch delay
+# is the two buffers' own plus 0.25 ps/um of wire from the tap.
+proc choose_tap {taps target branch_delay x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set best ""
+    set best_error 1e9
+    foreach tap $taps {
+        lassign $tap net latency tap_x tap_y
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+        if {$distance > 200.0} continue
+        set error [expr {abs($latency + $branch_delay + 0.25 * $distance - $target) + 0.02 * $distance}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best [list {*}$tap $distance]
+        }
+    }
+    return $best
+}
+
+# ============================================================================
+# Macro joins
+# ============================================================================
+
+# Each macro hangs on a branch of two buffers: a small one beside the tap,
+# which keeps the branch wire off the tree, and a strong one beside the
+# macro's clock pins, which take 25 fF each. The tap is chosen for the
+# group's intended latency at SS.
+set tap_master  [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set join_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+
+proc place_tap_buffer {buffer tap} {
+    lassign $tap net latency x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $net
+}
+
+set joins {}
+foreach group [schedule_groups] {
+    set group_name [dict get $group name]
+    set taps [tree_taps [dict get $group clock]]
+    set by_inst {}
+    foreach record [dict get $macro_pins $group_name] {
+        lassign $record inst iterm
+        dict lappend by_inst [$inst getName] $iterm
+    }
+    dict for {inst_name iterms} $by_inst {
+        lassign [[lindex $iterms 0] getAvgXY] found x y
+        set macro_x [lindex [box_center [[[lindex $iterms 0] getInst] getBBox]] 0]
+        set tap [choose_tap $taps [dict get $group SS] 60.0 $x $y]
+        set name clkjoin_${group_name}_[llength $joins]
+
+        set tap_buffer [odb::dbInst_create $block $tap_master ${name}_tap]
+        set branch [odb::dbNet_create $block ${name}_branch]
+        $branch setSigType CLOCK
+        place_tap_buffer $tap_buffer $tap
+        [$tap_buffer findITerm Y] connect $branch
+
+        set buffer [odb::dbInst_create $block $join_master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $branch
+        [$buffer findITerm Y] connect $net
+        foreach iterm $iterms { $iterm connect $net }
+        set side [expr {$x < $macro_x ? -2000 : 1000}]
+        $buffer setLocation [expr {$x + $side}] $y
+        $buffer setPlacementStatus PLACED
+        lappend joins [dict create group $group buffer $buffer tap_buffer $tap_buffer iterms $iterms \
+                           x $x y $y distance [lindex $tap 4]]
+    }
+}
+connect_supplies
+detailed_placement
+estimate_parasitics -placement
+
+# Achieved latency of a join: the mean over its macro clock pins
+proc join_latency {join} {
+    set values {}
+    foreach iterm [dict get $join iterms] {
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend values [clock_pin_latency $pin]
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Joins more than 5 ps off their target move to another tap, with the
+# buffer's delay now known from the first placement.
+for {set pass 1} {$pass <= 6} {incr pass} {
+    set moved 0
+    set updated {}
+    foreach join $joins {
+        set group [dict get $join group]
+        set target [dict get $group SS]
+        set achieved [join_latency $join]
+        if {abs($achieved - $target) > 5.0} {
+            set tap_buffer [dict get $join tap_buffer]
+            set tap_net [[$tap_buffer findITerm A] getNet]
+            set branch_delay [expr {$achieved - [net_latency $tap_net] - 0.25 * [dict get $join distance]}]
+            set tap [choose_tap [tree_taps [dict get $group clock]] $target $branch_delay \
+                         [dict get $join x] [dict get $join y]]
+            if {[lindex $tap 0] ne $tap_net} {
+                place_tap_buffer $tap_buffer $tap
+                dict set join distance [lindex $tap 4]
+                incr moved
+            }
+        }
+        lappend updated $join
+    }
+    set joins $updated
+    puts "join pass $pass: $moved joins moved"
+    if {!$moved} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ============================================================================
+# Clock net rule
+# ============================================================================
+
+# Clock nets keep twice the spacing on M5 to M7. The width stays at the
+# minimum, because the deck forbids even multiples of it (M5.W.3, M6.W.3,
+# M7.W.3) and the LEF's width tables skip them.
+create_ndr -name clock_spacing -spacing {M5 0.048 M6 0.064 M7 0.064}
+assign_ndr -ndr clock_spacing -all_clocks
+
+# ============================================================================
+# Report
+# ============================================================================
+
+puts [format "%-14s %-9s %-52s %8s %8s %6s" group clock macro intended achieved error]
+foreach join $joins {
+    set group [dict get $join group]
+    set achieved [join_latency $join]
+    puts [format "%-14s %-9s %-52s %8.1f %8.1f %6.1f" [dict get $group name] [dict get $group clock] \
+              [[[lindex [dict get $join iterms] 0] getInst] getName] [dict get $group SS] $achieved \
+              [expr {$achieved - [dict get $group SS]}]]
+}
+foreach clock_name {core_clk msg_clk cfg_clk} {
+    set values [register_latencies $clock_name]
+    puts [format "clock %-9s %6d registers, latency min %6.1f mean %6.1f max %6.1f ps" $clock_name \
+              [llength $values] [tcl::mathfunc::min {*}$values] \
+              [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
+report_worst_slack -max
+report_worst_slack -min
+
+connect_supplies
+stage_end cts.odb

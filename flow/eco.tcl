@@ -1,0 +1,137 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Incremental timing and slew repair on the routed database
+# ----------------------------------------------------------------------------
+
+source flow/open.tcl
+stage_start eco
+
+read_physical_views
+define_corners slow fast
+foreach {corner suffix} {slow SS fast FF} {
+    foreach lib [concat [cell_libs $suffix] [macro_libs]] { read_liberty -corner $corner $lib }
+}
+read_db $build_dir/routed.odb
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# ============================================================================
+# Extracted parasitics
+# ============================================================================
+
+set ::flow_role slow
+read_constraints constraints/func.sdc
+set_wire_parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_routed.spef
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/eco_routed.spef }
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_timing_derate -early -cell_delay 0.73 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
+
+proc corner_slack {label} {
+    set worst {}
+    foreach corner {slow fast} {
+        foreach side {max min} {
+            set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
+            set slack [expr {[llength $paths] ? [sta::time_sta_ui [[lindex $paths 0] slack]] : 1e9}]
+            puts [format "%-10s %-5s %-6s worst slack %8.1f ps" $label $corner [dict get {max setup min hold} $side] $slack]
+            lappend worst $slack
+        }
+    }
+    return [tcl::mathfunc::min {*}$worst]
+}
+
+proc electrical_violations {} {
+    set count 0
+    foreach kind {slew capacitance fanout} {
+        incr count [sta::max_${kind}_violation_count]
+    }
+    return $count
+}
+
+set worst [corner_slack routed]
+set electrical [electrical_violations]
+puts "electrical violations $electrical"
+if {$worst >= 0 && $electrical == 0} {
+    puts "nothing to repair"
+    stage_end eco.odb
+    exit
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# The placement and the pins of every net are noted, so that only the nets
+# that the repair touches lose their wires.
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]]
+}
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set before_nets [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+set_dont_use $repair_dont_use
+repair_design
+repair_timing -setup -setup_margin 5 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+set before_hold [dict create]
+foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+foreach inst [$block getInsts] {
+    if {[dict exists $before_hold [$inst getName]]} continue
+    if {[string match BUF* [[$inst getMaster] getName]]} { $inst rename hold_[$inst getName] }
+}
+
+# New and resized cells are legalized around the locked ones.
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name]} {
+        lappend changed_cells $inst
+        continue
+    }
+    if {[lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+        lappend changed_cells $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# Nets whose pins changed, or that reach a changed cell, are routed again.
+set changed_names [dict create]
+foreach inst $changed_cells { dict set changed_names [$inst getName] 1 }
+set reroute 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_names [[$iterm getInst] getName]]} { set touched 1; break }
+        }
+    }
+    if {$touched && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr reroute
+    }
+}
+puts "nets rerouted $reroute, cells added or resized [llength $changed_cells]"
+global_route -end_incremental
+connect_supplies
+
+detailed_route -droute_end_iter 64 \
+    -output_drc $report_dir/eco_drc.rpt -verbose 1
+connect_supplies
+stage_end eco.odb

@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------------
+# layout_picture.py  Routed layout picture from the final GDS, by KLayout
+# ----------------------------------------------------------------------------
+
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+gds_file, png_file = sys.argv[1], sys.argv[2]
+layer_properties = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/KLayout/asap7.lyp")
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.load_layout(gds_file, False)
+view.load_layer_props(layer_properties)
+
+# Routing layers M2 to M7 only, so that the cells do not hide the wires
+shown = {20, 30, 40, 50, 60, 70}
+iterator = view.begin_layers()
+while not iterator.at_end():
+    node = iterator.current()
+    node.visible = node.source_layer in shown and node.source_datatype == 0
+    iterator.next()
+view.max_hier()
+view.zoom_fit()
+view.save_image(png_file, 800, 1200)
