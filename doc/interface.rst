@@ -95,8 +95,11 @@ counted from the release. Edge E1 is the first rising edge after
    E3+256 onwards      flits sampled are processed
    ==================  ==============================================================
 
-During the reset and the sweep no register access is acknowledged and no message
-is taken from the FIFOs. A register access requested in that time is held and
+Flits sampled during the sweep are not counted in ``BAD_SIDEBAND`` or
+``ODU_RANGE``. During the reset and the sweep no register access is acknowledged
+and no message is taken from the FIFOs. A message that the core side was applying
+when the core reset came is lost, which leaves the same stores as applying it,
+since the sweep clears them. A register access requested in that time is held and
 completed after the sweep. Messages accepted before or during the core reset stay
 in the FIFOs and are applied after the sweep. The counters are cleared, and
 bit 0 of the status register reads 1 once the sweep has ended.
@@ -351,6 +354,10 @@ consumed toggle. Each step does the following, in this order:
    ``crc`` bit 0, shift ``crc`` right by one, update ``ones`` as in step 5, and
    increment ``bitpos``. When it wraps to 0, increment ``index``.
 
+The state code 7 is not used and behaves as FLAG. A DATA state with an empty
+head slot cannot arise, because DATA is entered only with a full head slot and
+leaves it through FCS or NEXT when the slot is consumed.
+
 A frame therefore opens only after a whole flag, and a frame-start slot that
 reaches the head inside a frame aborts that frame and opens its own after the
 abort and one flag. After an underrun the framer discards slots up to the next
@@ -408,7 +415,14 @@ has a discard flag, with these rules:
   ``GCC_DISCARD``.
 - A frame-start message clears the flag and is processed normally.
 - The flag is set on every channel by a message reset (section 2.2), and cleared
-  by the clear sweep.
+  by the clear sweep. A frame-start message taken from the FIFO before or during
+  the message reset does not clear the flag that the reset sets.
+
+A message of type 0 is counted in ``MSG_TYPE0`` whatever its other bits. The
+append engine reads the consumed toggles when it takes a message, so a message
+can be dropped as full while the framer frees a slot in the same few cycles. A
+``GCC_QUEUE`` read is served ahead of waiting messages, so it need not show
+messages accepted before it.
 
 A frame that loses a part therefore always ends in an abort: the framer runs
 empty where the part is missing, or a frame-start slot arrives inside the frame.

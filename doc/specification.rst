@@ -74,16 +74,25 @@ narrow control pipe reads the stores and builds the overhead bytes. Only bytes
    ======  ==============================================  =================
    Stage   Overhead lane and control                       Wide pipe
    ======  ==============================================  =================
-   S0      input register, sideband decode, OPU mask       input register
-   S1      context and GCC queue read data                 BIP-8 fold
-   S2      context word and queue words registered         BIP-8 fold
-   S3      APS read, BIP read-modify-write, framer 1       delay
-   S4      APS lane select, PM/TCM bytes, framer 2         delay
-   S5      framer 3                                        delay
-   S6      framer 4                                        delay
-   S7      overhead merge, masked context write-back       delay
+   S0      input register, sideband decode, context and    input register
+           GCC queue reads issued
+   S1      context and queue read data, bank select        BIP-8 fold
+   S2      context word registered, APS and BIP reads      BIP-8 fold
+           issued, level decode
+   S3      BIP read-modify-write, APS lane select,         delay
+           framer stage 1
+   S4      APS value and new bip_ins registered,           delay
+           framer stage 2
+   S5      framer stage 3                                  delay
+   S6      framer stage 4                                  delay
+   S7      masked context write-back, overhead merge       delay
    S8      output register                                 output register
    ======  ==============================================  =================
+
+The latency is counted from the edge that samples a flit into S0 to the edge
+that loads it into the output register, 8 cycles. The input register has no
+clock gate, and S1 to S7 of the wide pipe are gated by the valid of the stage
+before, so idle cycles cost no clock power there.
 
 2.2 Units
 ---------
