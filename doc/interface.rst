@@ -133,7 +133,10 @@ discarded access.
 
 While ``scan_mode`` is high, every macro's chip and write enables are held low,
 so that shifting cannot write the stores. Every clock gate passes the clock while
-``scan_en`` is high.
+``scan_en`` is high. ``scan_mode`` is static in operation. Leaving test mode
+must be followed by a core reset and a message reset, because a message taken
+in test mode is not written into its FIFO and the BIP store's row image is not
+refreshed while the macros are held.
 
 3 Flit interface
 ================

@@ -977,6 +977,11 @@ package ohp_model_pkg;
     real           last_ts;
     int            aps_passed;
 
+    // Channel watched for a row-4 flit that opens in DATA at byte 0, bit 1
+    // of slot 1, with bit 6 of that byte at 0
+    int            probe_channel;
+    int            probe_hits;
+
     function new(int num_odu, real period);
       this.num_odu = num_odu;
       this.period  = period;
@@ -984,6 +989,8 @@ package ohp_model_pkg;
       aps_bound    = 1000.0;
       gcc_bound    = 2000.0;
       max_report   = 20;
+      probe_channel = -1;
+      probe_hits    = 0;
       m = new(num_odu);
       for (int c = 0; c < 2*MAX_ODU; c++)
         rx[c] = new($sformatf("ODU %0d GCC%0d", c / 2, c % 2 + 1));
@@ -1766,8 +1773,12 @@ package ohp_model_pkg;
             first = bits;
             have_first = 1'b1;
           end
-          if (bits == got)
+          if (bits == got) begin
             nq.push_back(y);
+            if (c == probe_channel && x.state == ST_DATA && x.head() == 1 && x.index == 3'd0 &&
+                x.bitpos == 3'd1 && x.slot_bytes[1][46] == 1'b0)
+              probe_hits++;
+          end
           if (x.pend < size && gcc_list[c][x.pend].t_acc < ts + window)
             void'(x.apply(gcc_list[c][x.pend].m));
           else

@@ -311,6 +311,7 @@ module ohp_tb;
   int       gap_rate;
   int       bad_rate;
   bit       rs4_block;
+  flit_t    direct_q  [$];
   int       g_row     [MAX_ODU];
   int       g_k       [MAX_ODU];
   longint   g_last_rs [MAX_ODU];
@@ -430,7 +431,11 @@ module ohp_tb;
     int n;
     @(negedge core_clk);
     n = -1;
-    if (gen_on && active.size() > 0 && rnd(1000) >= gap_rate) begin
+    if (direct_q.size() > 0) begin
+      drv_flit  = direct_q.pop_front();
+      drv_valid = 1'b1;
+    end
+    else if (gen_on && active.size() > 0 && rnd(1000) >= gap_rate) begin
       if (bad_rate > 0 && rnd(1000) < bad_rate) begin
         drv_flit  = bad_flit();
         drv_valid = 1'b1;
@@ -804,6 +809,33 @@ module ohp_tb;
     bytes_t p;
     for (int i = 0; i < len; i++)
       p.push_back(fill < 0 ? 8'(rnd(256)) : 8'(fill));
+    return p;
+  endfunction
+
+  // Random payload whose bits and FCS hold no run of five ones, so that the
+  // framer inserts no zero
+  function automatic bytes_t unstuffed_bytes(int len);
+    bytes_t p;
+    bit [15:0] fcs;
+    int run;
+    bit ok;
+    do begin
+      p = random_bytes(len);
+      fcs = hdlc_fcs(p);
+      run = 0;
+      ok = 1'b1;
+      foreach (p[i])
+        for (int k = 0; k < 8; k++) begin
+          run = p[i][k] ? run + 1 : 0;
+          if (run >= 5)
+            ok = 1'b0;
+        end
+      for (int k = 0; k < 16; k++) begin
+        run = fcs[k] ? run + 1 : 0;
+        if (run >= 5)
+          ok = 1'b0;
+      end
+    end while (!ok);
     return p;
   endfunction
 
@@ -1346,6 +1378,31 @@ module ohp_tb;
       // Random frames at the last ODU
       for (int f = 0; f < 4; f++)
         send_frame(last, 1, random_bytes(1 + rnd(30)), -6, 1'b1);
+
+      // A frame in slot 1 that opens one bit before a row-4 flit. An underrun
+      // abort of seven ones moves the flags of the idle channel by one bit,
+      // and a two-byte frame without zero insertion then ends its closing
+      // flag at bit 15 of a flit.
+      begin
+        bytes_t a;
+        bytes_t b;
+        sb.probe_channel = 2*last;
+        void'(post_msg(gcc_message(1'b1, last, 0, 1'b0, 1, 48'h0)));
+        send_msg(gcc_message(1'b0, last, 0, 1'b0, 1, 48'h0));
+        #(8000);
+        a = unstuffed_bytes(2);
+        b = random_bytes(3);
+        b[0][6] = 1'b0;
+        sb.host_frame(2*last, a);
+        sb.host_frame(2*last, b);
+        void'(post_msg(gcc_message(1'b1, last, 0, 1'b1, 2, {a[0], a[1], 32'd0})));
+        send_msg(gcc_message(1'b1, last, 0, 1'b1, 3, {b[0], b[1], b[2], 24'd0}));
+        #(20000);
+        if (rx_good(last, 0) != 2)
+          error($sformatf("ODU %0d GCC1 delivered %0d of 2 frames after the abort", last, rx_good(last, 0)));
+        if (sb.probe_hits == 0)
+          error($sformatf("bench: no row-4 flit of ODU %0d GCC1 opened at bit 1 of a slot-1 frame", last));
+      end
     join
     #(30000);
     if (rx_good(4, 0) != 3 || rx_good(4, 1) != 3 || rx_good(5, 0) != 3 || rx_good(5, 1) != 2)
@@ -1355,6 +1412,63 @@ module ohp_tb;
       error($sformatf("short frames delivered: %0d %0d %0d, expected 10 6 4",
                       rx_good(100, 0), rx_good(100, 1), rx_good(last, 1)));
     settle();
+  endtask
+
+  // Scan mode raised in operation with scan_en low. Only flits of one ODU,
+  // none of them a row start, are sampled while it is high, so that only
+  // that ODU's BIP-8 values become undefined. The ODU then leaves the traffic,
+  // and its row mates in the BIP store are checked for the frames that follow.
+  task automatic scan_mode_case(int odu, int keep [$]);
+    bit [31:0] v;
+    bit [31:0] unused;
+    int mate;
+    bit [7:0] held;
+
+    for (int i = 1; i < 4; i++) begin
+      reg_write(level_addr(odu ^ i, 0), {1'b1, 3'(i), 4'd9});
+      reg_write(level_addr(odu ^ i, 6), {1'b1, 3'(7 - i), 4'd11});
+    end
+    mate = odu ^ 1;
+    held = {1'b1, 3'd5, 4'd0};
+    reg_write(level_addr(mate, 3), held);
+    #(2000);
+
+    // Quiet ports, and the ODU one flit into a row
+    gen_on = 1'b0;
+    wait_msgs_idle();
+    #(200);
+    while (cfg_busy)
+      @(negedge cfg_clk);
+    while (g_k[odu] != 1)
+      direct_q.push_back(stream_flit(odu));
+    wait (direct_q.size() == 0);
+    repeat (LATENCY_MAX + 4)
+      @(negedge core_clk);
+
+    @(negedge core_clk);
+    scan_mode = 1'b1;
+
+    // A LEVEL write acknowledged in scan mode must not reach the store. It
+    // is left out of the scoreboard, which keeps the old value.
+    cfg_access(1'b1, level_addr(mate, 3), {24'd0, ~held}, unused, 1'b0, 1'b0);
+
+    // Flits of the ODU across the fall of scan_mode. The first ones read the
+    // BIP store while its enables are held low.
+    for (int i = 0; i < 16; i++)
+      direct_q.push_back(stream_flit(odu));
+    wait (direct_q.size() <= 8);
+    @(negedge core_clk);
+    scan_mode = 1'b0;
+    wait (direct_q.size() == 0);
+    repeat (LATENCY_MAX + 4)
+      @(negedge core_clk);
+
+    set_active(keep);
+    gen_on = 1'b1;
+    #(5000);
+    reg_read(level_addr(mate, 3), v);
+    if (v[7:0] != held)
+      error($sformatf("LEVEL of ODU %0d level 3 reads %h after a write in scan mode, expected %h", mate, v[7:0], held));
   endtask
 
   // Level fields, BEI once, register map
@@ -1434,6 +1548,9 @@ module ohp_tb;
       reg_write(level_addr(n, rnd(LEVELS)), random_level(rnd(4) != 0));
       #(rnd(300));
     end
+
+    // Scan mode in traffic, after which ODU 20 leaves it
+    scan_mode_case(20, '{21, 22, 23, 24, 25, 26, last});
 
     // Register map
     reg_read(ADDR_ID, v);
