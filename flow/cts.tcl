@@ -92,7 +92,6 @@ proc register_latencies {clock_name} {
 foreach clock_name {core_clk msg_clk cfg_clk} {
     set values [register_latencies $clock_name]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set register_mean($clock_name) $mean
     puts [format "clock %-9s %6d registers, latency min %6.1f mean %6.1f max %6.1f ps" $clock_name \
               [llength $values] [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
 }

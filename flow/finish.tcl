@@ -22,7 +22,7 @@ check_placement -verbose
 connect_supplies
 
 write_def $final_dir/ohp_slice.def
-write_verilog $final_dir/ohp_slice.v
+write_verilog -remove_cells [concat $tap_cell $filler_cells] $final_dir/ohp_slice.v
 
 # ============================================================================
 # GDS

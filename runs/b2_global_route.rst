@@ -76,3 +76,26 @@ rounds:
 The worst path left runs from the APS engine's ODU register through a decode
 that fans out to some 260 word-select loads over four buffers, 930 ps of
 logic, and its launch clock arrives 70 ps after its capture clock.
+
+4. Detailed route
+-----------------
+
+The detailed router was started from the b2b global route (its guides are
+kept in the database) on 8 threads. Its first pass took 38 minutes and left
+17,436 markers, most of them end-of-line keep-out, recheck and shorts on M2
+and M3, where the pins are reached:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17436.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0      1   2086     54    516     13    103     50    219     13    158      3      0
+   eolKeepOut           0      0   3766      0    433      0    232      0     69      0     72      0     12
+   Total wire length = 606318 um.
+
+The second pass ran at about five minutes for each tenth of the die, with
+the count unchanged at 17,436 after 20%, and was stopped after 58 minutes
+in all. No routed database was written, so the routed DRC count, the
+extracted timing, the clock check on the routed database, the GDS and the
+sign-off runs are missing. The 9,454 hold buffers, most of them on the scan
+inputs, add to the pin density on M2 and M3 that these markers sit on.

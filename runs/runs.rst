@@ -116,6 +116,16 @@ standard-cell area without tap cells.
      - n/a
      - 10,097
      - b2_global_route.rst
+   * - b2c
+     - d9fe5f3
+     - detailed route, stopped in pass 2
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 17,436 (pass 1)
+     - 10,097
+     - b2_global_route.rst
 
 Run r5 was ``make ci-flow`` in an empty build folder, as CI runs it. Its
 RTL hash differs from r4's, but synthesis gave the same 52,346 cells and
