@@ -126,6 +126,16 @@ standard-cell area without tap cells.
      - 17,436 (pass 1)
      - 10,097
      - b2_global_route.rst
+   * - f1
+     - 424bb46
+     - global route
+     - -16.0
+     - n/a
+     - -6.4
+     - 0
+     - n/a
+     - 9,610
+     - f1_full_flow.rst
 
 Run r5 was ``make ci-flow`` in an empty build folder, as CI runs it. Its
 RTL hash differs from r4's, but synthesis gave the same 52,346 cells and

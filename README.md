@@ -9,8 +9,9 @@ Yosys and OpenROAD Tcl flow in `flow/`.
 
 <img src="runs/placed.png" width="260" alt="Placed ohp_slice: flit pins west and east, APS and GCC macros in the centre, context and BIP macros along the south edge, keep-out in the south-east corner">
 
-The design is **not signed off**: the clock tree, routing, GDS and the full
-sign-off run are still open (see below).
+The design is **not signed off**. It is placed and has a clock tree and a
+global route at 1.0 GHz, but detailed routing does not converge yet, so there
+is no GDS and no whole sign-off run (see State below).
 
 ## Targets and results
 
@@ -32,11 +33,12 @@ clocks and placement parasitics.
 | SLVT share | at most 32% of cells | 3.9% placed | r6 |
 | Coverage | 90% of lines and branches | 100% lines, 99.0% branches | `signoff --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7%, 90.0% | `signoff --only mutants` |
-| Insertion delay, skew | 350 ps, 80 ps | open | clock tree not final |
-| Scheduled latency | within 15 ps at SS and FF | open | clock tree not final |
-| Hold buffers | under 10% of cell area | open | not routed |
+| Insertion delay, skew | 350 ps, 80 ps | 358.7 ps, 98.8 ps at SS (missed) | f1, tree on placement estimates |
+| Scheduled latency | within 15 ps at SS and FF | 4 of 5 core_clk groups within; context 15.6 ps off | f1 |
+| Hold buffers | under 10% of cell area | 6.42% (617 um2) | f1, after the tree |
+| Setup and hold after global route | no negative slack | -16.0 ps setup SS, -6.4 ps hold FF | f1 |
+| Routing, DRC, LVS | clean | open: detailed routing does not converge | b2, f1 |
 | Static IR drop | 3% per rail | open | not routed |
-| DRC, LVS | clean | open | no GDS yet |
 
 ## Layout of the repository
 
@@ -71,8 +73,22 @@ and runs the whole sign-off with the own checks.
 ## State
 
 RTL freeze is declared: the RTL changes only with a reason from a report, a
-review or a failing test. Closed: specification, review table, reference model,
-RTL, testbench (twelve runs, all passing at 512 and 384 contexts), mutants and
-coverage in CI, and placement on the designed floorplan at 1.0 GHz. Open: the
-clock tree with its schedule, routing, GDS, hand-off views and the full
-sign-off, listed in `signoff/pending` as they are run.
+review or a failing test.
+
+Closed: specification, review table, reference model, RTL, testbench (twelve
+runs, all passing at 512 and 384 contexts), coverage and mutants in CI,
+placement on the designed floorplan at 1.0 GHz, clock-domain crossings and
+netlist structure (sign-off checks on the placed netlist).
+
+Open, each in `signoff/pending` with its figure and cause:
+
+- Detailed routing stops at about 17,000 markers on M2 and M3 (runs b2 and
+  f1). The 8,500 to 9,500 hold buffers, most of them on scan inputs of chains
+  stitched by location before the tree, crowd pin access there. The next step
+  is to restitch the chains by clock leaf after the tree.
+- The core_clk tree misses its insertion and skew limits by 9 and 19 ps
+  because one clock gate drives each 1,038-bit delay stage across the whole
+  die (the extremes are bits 0 and 995 of one stage); the gated branches need
+  splitting by region.
+- GDS, hand-off views, IR drop, DRC, LVS and the whole sign-off run follow the
+  routed database.
