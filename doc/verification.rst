@@ -245,10 +245,12 @@ fails the runs.
 
 The runs leave the following unchecked.
 
-- ``NUM_ODU`` is read from ID and every run works at 384 and 512, but only the
-  default of 512 is simulated, because the testbench may not override the
-  parameter. At 512 no ODU number is out of range, so ``ODU_RANGE`` and
-  messages with a bad ODU are not exercised.
+- ``NUM_ODU`` is read from ID. Sign-off simulates the default of 512, at
+  which no ODU number is out of range, so ``ODU_RANGE`` and messages with a
+  bad ODU are exercised only by ``make bench-384``, which builds the same
+  bench with the context count set to 384 by the ``OHP_NUM_ODU`` define and
+  runs all twelve runs (all pass). Those runs are not part of sign-off's
+  mutant and coverage figures.
 - A LEVEL write and a GCC append on the same ODU in the same cycle are made
   likely by repeating both at sweeping phases, but the port view cannot show
   that they met.
