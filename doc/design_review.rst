@@ -82,6 +82,11 @@ as written. They are listed in the table below.
 3 Open cover
 ============
 
-R11 needs the routed database at both corners, and its run is recorded in
-``runs/`` once the clock tree is built. C4 is checked by the sign-off timing run
-of the routed design. Until then both rest on the constraints alone.
+R11 is checked by ``scripts/check_clocks.tcl`` at each corner against the
+schedule table. On the tree of run f1 four of the five core_clk groups lie
+within their window at SS and the context group is 15.6 ps off, so R11 stays
+open until the tree is rebuilt and routed. C4 is held by the constraints
+(``constraints/derates.sdc``) and checked at sign-off's timing run, which
+needs the routed database. The gate-level runs of R3 from random and all-ones
+starts are sign-off's gatesim check, run on the synthesized and placed
+netlists (see ``runs/``); on the final netlist they wait for routing.

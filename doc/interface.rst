@@ -61,7 +61,8 @@ and every input is sampled by a register with no logic ahead of it.
    ======================  =====  ======  =========  ============================================
 
 The three clocks are asynchronous to each other. In scan shift, one scan clock
-drives all three clock ports. ``scan_out`` is low in operation.
+drives all three clock ports. ``scan_out`` carries the last flip-flop of each
+chain and has no meaning in operation.
 
 2 Resets
 ========

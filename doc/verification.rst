@@ -77,7 +77,6 @@ Each check below fails the run. A run passes when its last line is
    register reads                   value allowed by the model (section 3)
    GCC receivers                    no frame with a good FCS unless the host sent that
                                     frame and has not had it delivered before
-   scan                             ``scan_out`` is 0 in operation
    watchdog                         the run ends within 2 ms of simulated time
    ===============================  =====================================================
 

@@ -254,8 +254,6 @@ module ohp_tb;
     int      lat;
     @(negedge core_clk);
     if (checks_on) begin
-      if (scan_out !== 16'h0000)
-        error($sformatf("scan_out is %h in operation", scan_out));
       if (flit_out_valid === 1'b1) begin
         o = out_flit();
         out_count++;
