@@ -15,8 +15,8 @@ is no GDS and no whole sign-off run (see State below).
 
 ## Targets and results
 
-The figures come from commit `0316afd` and later commits of this branch, as
-each row's run names. Placement figures are at the slow corner with ideal
+The figures come from the RTL of commit `d6077cc` with the fixes up to the
+last commit of this branch, as each row's run names. Placement figures are at the slow corner with ideal
 clocks and placement parasitics.
 
 | Target | Limit | Measured | Run |
@@ -31,8 +31,9 @@ clocks and placement parasitics.
 | Setup, core_clk, SS | no negative slack | +8.9 ps placed | r6 |
 | Hold, SS | no negative slack | +19.6 ps placed | r6 |
 | SLVT share | at most 32% of cells | 3.9% placed | r6 |
-| Coverage | 90% of lines and branches | 100% lines, 99.0% branches | `signoff --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 90.0% | `signoff --only mutants` |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | `signoff --only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | `signoff --only mutants` |
+| Gate-level runs | every run from 3 random starts and all ones | 12 of 12 on the synthesized netlist | `signoff --only gatesim` |
 | Insertion delay, skew | 350 ps, 80 ps | 358.7 ps, 98.8 ps at SS (missed) | f1, tree on placement estimates |
 | Scheduled latency | within 15 ps at SS and FF | 4 of 5 core_clk groups within; context 15.6 ps off | f1 |
 | Hold buffers | under 10% of cell area | 6.42% (617 um2) | f1, after the tree |
@@ -77,8 +78,10 @@ review or a failing test.
 
 Closed: specification, review table, reference model, RTL, testbench (twelve
 runs, all passing at 512 and 384 contexts), coverage and mutants in CI,
-placement on the designed floorplan at 1.0 GHz, clock-domain crossings and
-netlist structure (sign-off checks on the placed netlist).
+placement on the designed floorplan at 1.0 GHz, gate-level runs of the
+synthesized netlist, clock-domain crossings and netlist structure (sign-off
+checks on the placed netlist), and the hold-buffer and Vt-mix budgets after the
+clock tree.
 
 Open, each in `signoff/pending` with its figure and cause:
 
