@@ -15,14 +15,16 @@ module delay_pipe #(
   output logic [WIDTH-1:0] out_data
 );
 
+  localparam int SEGMENT_BITS = 128;
+  localparam int SEGMENTS     = (WIDTH + SEGMENT_BITS - 1) / SEGMENT_BITS;
+
   // Data holds through a reset, so the output keeps its last flit
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
     logic             valid;
-    logic [WIDTH-1:0] data;
+    wire  [WIDTH-1:0] data;
     logic             prior_valid;
     logic [WIDTH-1:0] prior_data;
     logic             load;
-    logic             gated_clk;
 
     if (stage == 0) begin : g_first
       assign prior_valid = in_valid;
@@ -34,13 +36,6 @@ module delay_pipe #(
 
     assign load = prior_valid & ~reset;
 
-    clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (load),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
-
     always_ff @(posedge clk) begin
       if (reset) begin
         valid <= 1'b0;
@@ -49,8 +44,28 @@ module delay_pipe #(
       end
     end
 
-    always_ff @(posedge gated_clk) begin
-      data <= prior_data;
+    // One clock gate for each segment of the stage. A stage spans the die's
+    // height, and a gate for the whole stage left the tree builder one branch
+    // of 1,038 sinks that it could not balance (98.8 ps of skew in run f1).
+    for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_segment
+      localparam int LOW  = segment * SEGMENT_BITS;
+      localparam int HIGH = (LOW + SEGMENT_BITS < WIDTH ? LOW + SEGMENT_BITS : WIDTH) - 1;
+
+      logic                gated_clk;
+      logic [HIGH-LOW:0]   segment_data;
+
+      clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        segment_data <= prior_data[HIGH:LOW];
+      end
+
+      assign data[HIGH:LOW] = segment_data;
     end
   end
 
