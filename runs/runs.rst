@@ -137,9 +137,9 @@ standard-cell area without tap cells.
      - 9,610
      - f1_full_flow.rst
 
-
-Run g1 (runs/g1_gate_level.rst) is sign-off's gate-level check on the
+Run g1 (g1_gate_level.rst) is sign-off's gate-level check on the
 synthesized and placed netlists of r6; it has no layout figures of its own.
+
 Run r5 was ``make ci-flow`` in an empty build folder, as CI runs it. Its
 RTL hash differs from r4's, but synthesis gave the same 52,346 cells and
 every placement figure equals r4's. It took 814 s on 6 threads while other jobs
