@@ -85,10 +85,18 @@ The table compares f1 with b2b, the same stages on the r3 placement.
      - -14.5
      - -6.4
 
-5. Not reached
---------------
+5. Detailed route
+-----------------
 
-Detailed routing was started on this global route. Run b2 showed that its
-first pass leaves about 17,000 markers on M2 and M3, and this session ended its
-runs before this one converged, so no routed database, GDS or sign-off run
-exists for f1.
+Detailed routing was started on this global route on 8 threads. Its first
+pass took about 40 minutes and ended as in run b2:
+
+.. code-block:: text
+
+   Completing 100% with 11130 violations.
+   [INFO DRT-0199]   Number of violations = 17588.
+
+The second pass was stopped, so no routed database, GDS or sign-off run
+exists for f1. The markers sit on M2 and M3, where the hold buffers of the
+scan paths crowd pin access; restitching the chains by clock leaf after the
+tree is the next change.
