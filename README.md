@@ -15,9 +15,11 @@ is no GDS and no whole sign-off run (see State below).
 
 ## Targets and results
 
-The figures come from the RTL of commit `d6077cc` with the fixes up to the
-last commit of this branch, as each row's run names. Placement figures are at the slow corner with ideal
-clocks and placement parasitics.
+Each figure names the run that made it (records in `runs/`). Runs r6, f1 and
+g1 used the RTL of commit `d7cc00c`, before the last RTL change (delay stages
+gated in 128-bit segments, made because f1 missed the skew limit); the bench,
+coverage and mutant figures are from the last commit. Placement figures are at
+the slow corner with ideal clocks and placement parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,7 +35,7 @@ clocks and placement parasitics.
 | SLVT share | at most 32% of cells | 3.9% placed | r6 |
 | Coverage | 90% of lines and branches | 100% lines, 99.3% branches | `signoff --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | `signoff --only mutants` |
-| Gate-level runs | every run from 3 random starts and all ones | 12 of 12 on the synthesized netlist | `signoff --only gatesim` |
+| Gate-level runs | every run from 3 random starts and all ones | 12 of 12 on the synthesized and placed netlists | g1 |
 | Insertion delay, skew | 350 ps, 80 ps | 358.7 ps, 98.8 ps at SS (missed) | f1, tree on placement estimates |
 | Scheduled latency | within 15 ps at SS and FF | 4 of 5 core_clk groups within; context 15.6 ps off | f1 |
 | Hold buffers | under 10% of cell area | 6.42% (617 um2) | f1, after the tree |
