@@ -137,6 +137,9 @@ standard-cell area without tap cells.
      - 9,610
      - f1_full_flow.rst
 
+Run f2 (f2_segmented_gates.rst) built the clock tree alone on the RTL with
+segmented delay-stage gates: 104.9 ps of skew and 363.8 ps of insertion.
+
 Run g1 (g1_gate_level.rst) is sign-off's gate-level check on the
 synthesized and placed netlists of r6; it has no layout figures of its own.
 

@@ -36,7 +36,7 @@ the slow corner with ideal clocks and placement parasitics.
 | Coverage | 90% of lines and branches | 100% lines, 99.3% branches | `signoff --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | `signoff --only mutants` |
 | Gate-level runs | every run from 3 random starts and all ones | 12 of 12 on the synthesized and placed netlists | g1 |
-| Insertion delay, skew | 350 ps, 80 ps | 358.7 ps, 98.8 ps at SS (missed) | f1, tree on placement estimates |
+| Insertion delay, skew | 350 ps, 80 ps | 358.7 ps, 98.8 ps at SS (missed); 363.8 ps, 104.9 ps with segmented gates | f1, f2, tree on placement estimates |
 | Scheduled latency | within 15 ps at SS and FF | 4 of 5 core_clk groups within; context 15.6 ps off | f1 |
 | Hold buffers | under 10% of cell area | 6.42% (617 um2) | f1, after the tree |
 | Setup and hold after global route | no negative slack | -16.0 ps setup SS, -6.4 ps hold FF | f1 |
@@ -91,9 +91,10 @@ Open, each in `signoff/pending` with its figure and cause:
   f1). The 8,500 to 9,500 hold buffers, most of them on scan inputs of chains
   stitched by location before the tree, crowd pin access there. The next step
   is to restitch the chains by clock leaf after the tree.
-- The core_clk tree misses its insertion and skew limits by 9 and 19 ps
-  because one clock gate drives each 1,038-bit delay stage across the whole
-  die (the extremes are bits 0 and 995 of one stage); the gated branches need
-  splitting by region.
+- The core_clk tree misses its insertion and skew limits (358.7 to 363.8 ps
+  and 98.8 to 104.9 ps against 350 and 80). Splitting each delay stage's clock
+  gate into 128-bit segments (run f2) did not help: the spread lies between
+  gated and ungated branches, which the tree builder balances coarsely, so the
+  next change is in the clock tree script.
 - GDS, hand-off views, IR drop, DRC, LVS and the whole sign-off run follow the
   routed database.
