@@ -13,7 +13,8 @@
 # ============================================================================
 
 $(eval $(call stage,cts,cts.odb,$(B)/placed.odb,flow/clock_schedule.tcl $(SDC)))
-$(eval $(call stage,post_cts,post_cts.odb,$(B)/cts.odb,$(SDC)))
+$(eval $(call stage,scan_restitch,scan_restitch.odb,$(B)/cts.odb,$(SDC)))
+$(eval $(call stage,post_cts,post_cts.odb,$(B)/scan_restitch.odb,$(SDC)))
 $(eval $(call stage,route,routed.odb,$(B)/post_cts.odb,$(SDC)))
 $(eval $(call stage,eco,eco.odb,$(B)/routed.odb,$(SDC)))
 $(eval $(call stage,finish,final/ohp_slice.odb,$(B)/eco.odb))

@@ -57,9 +57,16 @@ foreach inst [$block getInsts] {
 # SLVT buffers keep the insertion delay of the 14,000 flops under 350 ps.
 # Repeaters every 50 um on the long wires of the upper levels take some
 # 15 ps off the latest sinks.
+# The tree builder takes the 79 clock gates for macros, each with its gated
+# branch as insertion delay, and delays the other branches to match. In run
+# f2 that put two delay buffers (57 ps) ahead of the 4,938 ungated flops and
+# still left gated ones 100 ps earlier. Its delay buffers are taken out
+# after the tree and the branches balanced below. Its dummy loads (BUFx12
+# hung on leaf nets to even them out) stay: without them the spread after
+# the balance was 66.5 ps, with them 56.6 ps (runs c1 and c2).
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
-    -sink_clustering_enable -balance_levels -distance_between_buffers 50 -apply_ndr none -repair_clock_nets
+    -sink_clustering_enable -distance_between_buffers 50 -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # Port buffers
@@ -115,7 +122,7 @@ proc tree_taps {clock_name} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {![string match BUF* [[$inst getMaster] getName]]} continue
-            if {[string match clkjoin_* [$inst getName]]} continue
+            if {[string match clkjoin_* [$inst getName]] || [string match clkbal_* [$inst getName]]} continue
             set output [$inst findITerm Y]
             set out_net [$output getNet]
             if {$out_net eq "NULL"} continue
@@ -169,6 +176,179 @@ proc choose_tap {taps target branch_delay x y} {
 }
 
 # ============================================================================
+# Branch balance
+# ============================================================================
+
+# A branch is a buffer or clock gate that drives registers only, gated or
+# not. The tree builder balances gated branches only coarsely (run f2:
+# gated registers 259 to 340 ps, ungated 290 to 364 ps).
+# A branch that is early gets a chain of delay buffers in front of its clock
+# input, beside it, so that its registers' mean latency comes to the target.
+# Only delay is added, so the latest register sets the target: 40 ps before
+# it, which leaves the skew near 50 ps and adds the fewest buffers. A branch
+# gets buffers while it is more than 0.6 of a buffer's step early, and each
+# round adds what keeps it early, so that no branch is taken past the target
+# and no buffer is taken out again.
+
+proc mean_latency {pins} {
+    set values {}
+    foreach pin $pins {
+        set latency [clock_pin_latency $pin]
+        if {$latency ne ""} { lappend values $latency }
+    }
+    if {![llength $values]} { return "" }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Tree builder's delay buffers
+# The tree builder puts delay buffers (delaybuf_*) ahead of the register tree
+# and of the clock gates to match its estimate of the gated branches. In run
+# f2 two of them put the latest ungated register at 362 ps, and three more
+# the latest gated one at 338 ps, while other gated registers came at
+# 259 ps. All of them are taken out, and the branch balance below adds delay
+# only where a branch is early.
+set removed_delay 0
+foreach buffer [$block getInsts] {
+    if {![string match delaybuf_* [$buffer getName]]} continue
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+    foreach iterm $loads { $iterm disconnect }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    foreach iterm $loads { $iterm connect $input_net }
+    incr removed_delay
+}
+estimate_parasitics -placement
+puts "tree builder's delay buffers removed: $removed_delay"
+
+# A delay buffer (BUFx2, SLVT) and its short wire add about 16.5 ps at SS.
+set step 16.5
+
+# Branches: every net of the core_clk tree, gated or not, whose loads are all
+# registers, with the buffer or gate that drives it
+proc leaf_branches {clock_name} {
+    set block [ord::get_db_block]
+    set branches {}
+    set pending [list [[$block findBTerm $clock_name] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set only_registers 1
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master_name [[$inst getMaster] getName]
+            if {[string match BUF* $master_name]} {
+                # A buffer with no output is a dummy load of the tree builder
+                set out_net [[$inst findITerm Y] getNet]
+                if {$out_net ne "NULL"} {
+                    set only_registers 0
+                    lappend pending $out_net
+                }
+            } elseif {[string match ICG* $master_name]} {
+                set only_registers 0
+                set out_net [[$inst findITerm GCLK] getNet]
+                if {$out_net ne "NULL"} { lappend pending $out_net }
+            } elseif {[[$inst getMaster] isBlock]} {
+                set only_registers 0
+            } else {
+                lappend sinks [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        if {!$only_registers || ![llength $sinks]} continue
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} continue
+        set input_name [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        lappend branches [dict create inst $driver input [$driver findITerm $input_name] sinks $sinks chain {}]
+    }
+    return $branches
+}
+set all_values [lsort -real [lmap pin [all_registers -clock core_clk -clock_pins] {
+    if {[[[$pin instance] cell] name] in $macro_names} continue
+    clock_pin_latency $pin
+}]]
+set target [expr {[lindex $all_values end] - 40.0}]
+puts [format "core_clk registers %d, latency %.1f to %.1f ps, target %.1f ps" [llength $all_values] \
+          [lindex $all_values 0] [lindex $all_values end] $target]
+set branches {}
+foreach branch [leaf_branches core_clk] {
+    if {[mean_latency [dict get $branch sinks]] > $target - 0.6 * $step} continue
+    lappend branches $branch
+}
+puts "branches below the target: [llength $branches]"
+
+# A delay buffer goes in at the head of a branch's chain
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set delay_count 0
+proc chain_head_input {branch} {
+    set chain [dict get $branch chain]
+    if {[llength $chain]} { return [[lindex $chain 0] findITerm A] }
+    return [dict get $branch input]
+}
+proc add_delay {branch_var} {
+    upvar $branch_var branch
+    global block delay_master delay_count
+    set head [chain_head_input $branch]
+    set parent [$head getNet]
+    set buffer [odb::dbInst_create $block $delay_master clkbal_$delay_count]
+    set net [odb::dbNet_create $block clkbal_${delay_count}_net]
+    incr delay_count
+    $net setSigType CLOCK
+    lassign [[dict get $branch inst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $head disconnect
+    $head connect $net
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    dict set branch chain [linsert [dict get $branch chain] 0 $buffer]
+}
+# Rounds: later rounds use the step that the buffers have shown.
+for {set round 1} {$round <= 5} {incr round} {
+    set changed 0
+    set updated {}
+    foreach branch $branches {
+        set error [expr {$target - [mean_latency [dict get $branch sinks]]}]
+        if {$error > 0.6 * $step} {
+            set count [expr {max(1, int(floor($error / $step + 0.4)))}]
+            for {set k 0} {$k < $count} {incr k} { add_delay branch }
+            incr changed
+        }
+        lappend updated $branch
+    }
+    set branches $updated
+    connect_supplies
+    detailed_placement
+    estimate_parasitics -placement
+    # The step that the buffers gave on average
+    set added 0
+    set total 0.0
+    foreach branch $branches {
+        set count [llength [dict get $branch chain]]
+        if {!$count} continue
+        set input [sta::find_pin [[dict get $branch inst] getName]/[[[dict get $branch input] getMTerm] getName]]
+        set head [sta::find_pin [[lindex [dict get $branch chain] 0] getName]/A]
+        set total [expr {$total + [clock_pin_latency $input] - [clock_pin_latency $head]}]
+        incr added $count
+    }
+    if {$added} { set step [expr {$total / $added}] }
+    puts [format "balance round %d: %d branches changed, %d delay buffers, %.1f ps each" $round $changed $added $step]
+    if {!$changed} break
+}
+set values [lmap pin [all_registers -clock core_clk -clock_pins] {
+    if {[[[$pin instance] cell] name] in $macro_names} continue
+    clock_pin_latency $pin
+}]
+puts [format "balanced core_clk registers %d, latency min %.1f max %.1f ps" [llength $values] \
+          [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+
+# ============================================================================
 # Macro joins
 # ============================================================================
 
@@ -177,7 +357,6 @@ proc choose_tap {taps target branch_delay x y} {
 # macro's clock pins, which take 25 fF each. The tap is chosen for the
 # group's intended latency at SS.
 set tap_master  [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
-set join_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 
 proc place_tap_buffer {buffer tap} {
     lassign $tap net latency x y
@@ -187,6 +366,8 @@ proc place_tap_buffer {buffer tap} {
     if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect $net
 }
+set join_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+
 
 set joins {}
 foreach group [schedule_groups] {

@@ -11,7 +11,7 @@ define_corners slow fast
 foreach {corner suffix} {slow SS fast FF} {
     foreach lib [concat [cell_libs $suffix] [macro_libs]] { read_liberty -corner $corner $lib }
 }
-read_db $build_dir/cts.odb
+read_db $build_dir/scan_restitch.odb
 set block [ord::get_db_block]
 
 # ============================================================================

@@ -38,12 +38,17 @@ proc corner_slack {label} {
 # Global route
 # ============================================================================
 
-# M1 carries the cells' pins only. M2 and M3 keep a quarter of their tracks
+# M1 carries the cells' pins only. M2 keeps half of its tracks and M3 35%
 # in reserve for pin access; M4 to M7 keep 15%. With a quarter on every
 # layer, the router took 28 rounds to clear its overflow and detoured the
-# framer and APS engine paths to -450 ps at SS.
+# framer and APS engine paths to -450 ps at SS. With a quarter on M2 and M3
+# (runs b2 and f1) global routing used 29% of those layers and detailed
+# routing's first pass left 17,588 markers there, shorts and end-of-line
+# spacing at cell pins: the guides packed M2 and M3 tighter than pin access
+# allows.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
 file mkdir $build_dir/reports
 global_route -congestion_iterations 50 -critical_nets_percentage 10 -verbose \

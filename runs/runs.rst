@@ -140,6 +140,11 @@ standard-cell area without tap cells.
 Run f2 (f2_segmented_gates.rst) built the clock tree alone on the RTL with
 segmented delay-stage gates: 104.9 ps of skew and 363.8 ps of insertion.
 
+Runs c1 and c2 (c2_branch_balance.rst) built the clock tree alone on RTL
+3cecf44 with the tree builder's delay buffers taken out and the branches
+balanced by the flow: 56.6 ps of skew and 331.7 ps of insertion at SS in
+c2, every scheduled group within 15 ps at SS and FF, on placement estimates.
+
 Run g1 (g1_gate_level.rst) is sign-off's gate-level check on the
 synthesized and placed netlists of r6; it has no layout figures of its own.
 
