@@ -15,7 +15,8 @@
 $(eval $(call stage,cts,cts.odb,$(B)/placed.odb,flow/clock_schedule.tcl $(SDC)))
 $(eval $(call stage,scan_restitch,scan_restitch.odb,$(B)/cts.odb,$(SDC)))
 $(eval $(call stage,post_cts,post_cts.odb,$(B)/scan_restitch.odb,$(SDC)))
-$(eval $(call stage,route,routed.odb,$(B)/post_cts.odb,$(SDC)))
+$(eval $(call stage,shift_hold,shift_hold.odb,$(B)/post_cts.odb,$(SDC)))
+$(eval $(call stage,route,routed.odb,$(B)/shift_hold.odb,$(SDC)))
 $(eval $(call stage,eco,eco.odb,$(B)/routed.odb,$(SDC)))
 $(eval $(call stage,finish,final/ohp_slice.odb,$(B)/eco.odb))
 
@@ -70,6 +71,8 @@ check-sims: $(B)/final/ohp_slice.odb $(B)/synth/ohp_slice.v
 
 backend-checks: check-clocks check-cells check-sims
 
-# Feed points of the M7 straps for sign-off's IR drop
+# Feed points of the M7 straps for sign-off's IR drop, written to the
+# committed fragment that the sign-off configuration includes
 power-sources: $(B)/final/ohp_slice.odb
-	CHECK_DB=$(B)/final/ohp_slice.odb $(OPENROAD) scripts/power_sources.tcl 2>&1 | grep -v '^\[INFO'
+	CHECK_DB=$(B)/final/ohp_slice.odb POWER_SOURCES=signoff/power_sources.toml \
+	  $(OPENROAD) scripts/power_sources.tcl 2>&1 | grep -v '^\[INFO'

@@ -10,7 +10,7 @@ define_corners slow fast
 foreach {corner suffix} {slow SS fast FF} {
     foreach lib [concat [cell_libs $suffix] [macro_libs]] { read_liberty -corner $corner $lib }
 }
-read_db $build_dir/post_cts.odb
+read_db $build_dir/shift_hold.odb
 set block [ord::get_db_block]
 
 # Constraints, as after the tree

@@ -2,7 +2,7 @@
 # ohp_slice.toml  Sign-off configuration of the slice
 # ----------------------------------------------------------------------------
 
-include = "signoff/ohp_slice.limits.toml"
+include = ["signoff/ohp_slice.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 4
 
