@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
-# route.tcl  Global and detailed routing on M2 to M7
+# route.tcl  Global routing on M2 to M7, with setup repair
 # ----------------------------------------------------------------------------
 
 source flow/open.tcl
-stage_start route
+stage_start global_route
 
 read_physical_views
 define_corners slow fast
@@ -73,22 +73,6 @@ connect_supplies
 
 estimate_parasitics -global_routing
 corner_slack repaired
-write_db $build_dir/global_route.odb
-
-# ============================================================================
-# Detailed route
-# ============================================================================
-
-detailed_route -droute_end_iter 64 \
-    -output_drc $build_dir/reports/route_drc.rpt -verbose 1
-
-set wire_length 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { incr wire_length [$wire getLength] }
-}
-puts [format "routed wire length %.0f um" [expr {$wire_length / 1000.0}]]
 
 connect_supplies
-stage_end routed.odb
+stage_end global_route.odb
