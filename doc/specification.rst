@@ -18,6 +18,13 @@ What is seen at the ports and registers is specified in the interface document
 (``interface.rst``). This document gives the architecture, the floorplan and the
 clocking, and derives the main sizes and margins.
 
+RTL freeze: the RTL of commit ``dfecb93`` ("Delay stages gated in segments of
+128 bits") is frozen. From then on it changes only with a reason from a
+report, a review or a failing test, and each such change names its reason.
+The frozen netlist synthesizes to 49,990 cells, and the 52% starting
+utilization and 1.5 aspect ratio give a die of 176.688 x 265.680 um
+(46,942 um2).
+
 1 Clocks and modes
 ==================
 
@@ -282,8 +289,17 @@ a scheduled latency. Each scheduled group (macro clock pins or a register
 group) has an intended latency at SS and at FF in one Tcl table
 (``flow/clock_schedule.tcl``), because buffer delay scales by about 1.7
 between the corners, and the routed latency at each corner must lie within
-15 ps of that corner's figure. Clock nets are routed at double width and
-double spacing on M5 and above.
+15 ps of that corner's figure. Clock nets are routed at double spacing on
+M5 to M7; their width stays at the minimum, because the rules forbid even
+multiples of it on those layers.
+
+The tree builder balances gated branches against free ones only coarsely,
+so after the tree every buffer or clock gate that drives registers alone
+is a branch, and each branch that is early gets a chain of delay buffers
+ahead of its clock input until its registers' mean latency is within a
+buffer's step of a common target, 40 ps before the latest register. The
+tree builder's own delay buffers are taken out first. Only delay is added,
+so the latest register sets the insertion delay.
 
 7 Test
 ======
@@ -292,6 +308,12 @@ Every flip-flop outside the reset synchronizers is a scan flip-flop. Sixteen
 chains are stitched by location after global placement: one on the cfg_clk
 registers, one on the msg_clk registers and fourteen on core_clk, so that no
 chain crosses a clock tree, and no chain ends on a synchronizer's first stage.
+After the clock tree the chains of each clock are cut again at the same
+lengths, with the registers grouped by the leaf net that clocks them, so
+that a chain changes leaf only between groups and few shift paths need hold
+delay. In mode ``shift`` one scan clock drives all three clock ports; hold
+is repaired in that mode as well, since the crossings' data paths into the
+core_clk synchronizers are timed there too.
 Clock gates pass the clock while ``scan_en`` is high. Memory test is out of
 scope.
 

@@ -2,15 +2,23 @@
 # eco.tcl  Incremental timing and slew repair on the routed database
 # ----------------------------------------------------------------------------
 
+# The stage runs once a mode: eco.tcl in func on the routed database, then
+# eco_shift.tcl (which sets eco_mode) in shift on the result, since one
+# session holds one mode's constraints.
+
 source flow/open.tcl
-stage_start eco
+if {![info exists eco_mode]} { set eco_mode func }
+set eco_input  [dict get {func routed.odb shift eco.odb} $eco_mode]
+set eco_output [dict get {func eco.odb shift eco_shift.odb} $eco_mode]
+set eco_sdc    constraints/$eco_mode.sdc
+stage_start eco_$eco_mode
 
 read_physical_views
 define_corners slow fast
 foreach {corner suffix} {slow SS fast FF} {
     foreach lib [concat [cell_libs $suffix] [macro_libs]] { read_liberty -corner $corner $lib }
 }
-read_db $build_dir/routed.odb
+read_db $build_dir/$eco_input
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -20,13 +28,13 @@ file mkdir $report_dir
 # ============================================================================
 
 set ::flow_role slow
-read_constraints constraints/func.sdc
+read_constraints $eco_sdc
 set_wire_parasitics
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_routed.spef
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/eco_routed.spef }
+write_spef $build_dir/eco_${eco_mode}.spef
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/eco_${eco_mode}.spef }
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $eco_sdc
 set_timing_derate -early -cell_delay 0.73 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
 
 proc corner_slack {label} {
@@ -51,11 +59,12 @@ proc electrical_violations {} {
 }
 
 set worst [corner_slack routed]
-set electrical [electrical_violations]
+# Slew, capacitance and fanout are repaired in func; shift judges hold only.
+set electrical [expr {$eco_mode eq "func" ? [electrical_violations] : 0}]
 puts "electrical violations $electrical"
 if {$worst >= 0 && $electrical == 0} {
     puts "nothing to repair"
-    stage_end eco.odb
+    stage_end $eco_output
     exit
 }
 
@@ -81,14 +90,16 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 set_dont_use $repair_dont_use
-repair_design
-repair_timing -setup -setup_margin 5 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+if {$eco_mode eq "func"} {
+    repair_design
+    repair_timing -setup -setup_margin 5 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+}
 set before_hold [dict create]
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 foreach inst [$block getInsts] {
     if {[dict exists $before_hold [$inst getName]]} continue
-    if {[string match BUF* [[$inst getMaster] getName]]} { $inst rename hold_[$inst getName] }
+    if {[string match BUF* [[$inst getMaster] getName]]} { $inst rename hold_${eco_mode}_[$inst getName] }
 }
 
 # New and resized cells are legalized around the locked ones.
@@ -132,6 +143,6 @@ global_route -end_incremental
 connect_supplies
 
 detailed_route -droute_end_iter 64 \
-    -output_drc $report_dir/eco_drc.rpt -verbose 1
+    -output_drc $report_dir/eco_${eco_mode}_drc.rpt -verbose 1
 connect_supplies
-stage_end eco.odb
+stage_end $eco_output
