@@ -18,13 +18,19 @@ view.set_config("text-visible", "false")
 view.load_layout(gds_file, False)
 view.load_layer_props(layer_properties)
 
-# Routing layers M2 to M7 only, so that the cells do not hide the wires
-shown = {20, 30, 40, 50, 60, 70}
+# Routing layers M4 to M7 only, each in a colour of its own, so that the
+# cells and the dense M2 and M3 do not hide the long wires and the straps
+shown = {40: 0x3060c0, 50: 0x30a050, 60: 0xe08020, 70: 0xc02030}
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()
     node.visible = node.source_layer in shown and node.source_datatype == 0
+    if node.visible:
+        node.fill_color = shown[node.source_layer]
+        node.frame_color = shown[node.source_layer]
+        node.dither_pattern = 1
     iterator.next()
+view.set_config("cell-box-visible", "false")
 view.max_hier()
 view.zoom_fit()
 view.save_image(png_file, 800, 1200)

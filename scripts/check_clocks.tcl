@@ -28,7 +28,11 @@ foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
+    # The extracted parasitics reach the timer only through a SPEF file.
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef_file [file rootname $check_db]_check_clocks_$suffix.spef
+    write_spef $spef_file
+    read_spef $spef_file
 } else {
     estimate_parasitics -placement
 }
