@@ -83,10 +83,14 @@ as written. They are listed in the table below.
 ============
 
 R11 is checked by ``scripts/check_clocks.tcl`` at each corner against the
-schedule table. On the tree of run f1 four of the five core_clk groups lie
-within their window at SS and the context group is 15.6 ps off, so R11 stays
-open until the tree is rebuilt and routed. C4 is held by the constraints
-(``constraints/derates.sdc``) and checked at sign-off's timing run, which
-needs the routed database. The gate-level runs of R3 from random and all-ones
-starts are sign-off's gatesim check, run on the synthesized and placed
-netlists (see ``runs/``); on the final netlist they wait for routing.
+schedule table. On the tree estimate of run c2 every group lies within its
+window at SS and at FF. On the routed database of run f3 only the fifo_write
+group does: the five core_clk groups come 8 to 59 ps early at SS and 10 to
+42 ps at FF, because the joins were chosen on placement estimates, so R11
+stays open (``signoff/pending``, clock_schedule). C4 is held by the
+constraints (``constraints/derates.sdc``); sign-off's slack check at SS, TT
+and FF on the routed database (run s1) reports its worst setup and hold
+paths between registers, not through a macro, while its sdc check had not
+ended when the session closed. The gate-level runs of R3 from random and
+all-ones starts are sign-off's gatesim check, run on the synthesized and
+placed netlists (run g1); on the final netlist run s1 had not finished it.

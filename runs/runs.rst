@@ -136,9 +136,23 @@ standard-cell area without tap cells.
      - n/a
      - 9,610
      - f1_full_flow.rst
+   * - f3
+     - 3cecf44
+     - detailed route, fill, GDS
+     - -23.9
+     - -84.8
+     - -68.5
+     - 0
+     - 0 (router)
+     - 9,483
+     - f3_routed.rst, s1_signoff.rst
 
 Run f2 (f2_segmented_gates.rst) built the clock tree alone on the RTL with
 segmented delay-stage gates: 104.9 ps of skew and 363.8 ps of insertion.
+
+Row f3 gives sign-off's figures of run s1 on the routed database with fill
+(extracted parasitics, before any ECO); its DRC column is the router's
+count, since sign-off's drc check had not ended (s1_signoff.rst).
 
 Runs c1 and c2 (c2_branch_balance.rst) built the clock tree alone on RTL
 3cecf44 with the tree builder's delay buffers taken out and the branches

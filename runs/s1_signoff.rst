@@ -1,0 +1,71 @@
+s1: whole sign-off run on the routed database
+=============================================
+
+1. Run
+------
+
+``signoff run signoff/ohp_slice.toml -D layout=build/pre_eco/final/ohp_slice
+--out build/signoff/pre_eco -j 6`` on the final database of run f3 before
+any ECO: the routed database with fill, streamed to GDS by
+``flow/finish.tcl`` in a build folder of its own (``build/pre_eco``), every
+group, modes func and shift, corners SS, TT and FF. The IR feed points are
+those of ``signoff/power_sources.toml``, generated from the same grid.
+
+2. Results as the checks ended
+------------------------------
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 77 s
+   PASS  structure    7 of 7 items passed, 85 s
+   FAIL  antenna      0 of 1 items passed, 143 s
+   PASS  bench        17 of 17 items passed, 167 s
+   PASS  crossings    7 of 7 items passed, 258 s
+   FAIL  equiv        6 of 7 items passed, 309 s
+   PASS  coverage     3 of 3 items passed, 314 s
+   FAIL  placement    4 of 5 items passed, 668 s
+   FAIL  lvs          7 of 8 items passed, 738 s
+   FAIL  grid         7 of 8 items passed, 794 s
+   FAIL  parasitics   3 of 4 items passed, 1002 s
+   OPEN  electrical   7 of 13 items passed, 1002 s
+   FAIL  corners      11 of 12 items passed, 1006 s
+   OPEN  slack        35 of 42 items passed, 1008 s
+   FAIL  power        5 of 6 items passed, 1166 s
+   FAIL  macros       11 of 12 items passed, 1607 s
+   OPEN  ir           1 of 2 items passed, 2185 s
+
+In antenna, equiv, placement, lvs, grid, parasitics, corners, power and
+macros the one failed item is the pending list itself: each of these checks
+passed, and sign-off asked for its old pending row to be removed
+("nothing fails under the pending row ... remove the row"). The rows are
+gone from ``signoff/pending`` since. The open items:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.023892 ns (at least 0), context_s2[69]$_DFF_P_/QN to
+        u_gcc_framer.g_framer[0].u_framer.g_stage[1].entry[22]$_DFF_P_/D; 6 of 29523 endpoints miss
+   fail hold/func/SS: -0.046437 ns, u_delay_pipe.g_stage[1].data[523]$_DFF_P_/QN to
+        u_delay_pipe.g_stage[2].data[523]$_DFF_P_/D; 29 of 29487 endpoints miss
+   fail hold/func/TT: -0.058838 ns, same path; 96 endpoints miss
+   fail hold/func/FF: -0.068485 ns, same path; 532 endpoints miss, by 3.704 ns in all
+   fail hold/shift/SS, TT: as func
+   fail slew/func/SS: 120 pins over; worst u_delay_pipe.g_stage[2].data[569]$_DFF_P_/SI 0.5769 ns (at most 0.32)
+   fail slew/func/FF: 56 pins over
+   fail drop/VSS: 3.6451 % (at most 3), 25.5 mV at _44704_ (157.761, 66.42)
+
+LVS notes that the kit has no LVS deck (metal and vias traced to the cells'
+pins, no device extracted) and that the macros are black boxes taken as
+their LEF pins. Equivalence was compared with scan_en and scan_mode at 0.
+
+3. Not finished
+---------------
+
+The drc, routing, gatesim, mutants, rtl, clocks, sdc, constrained,
+exceptions and record checks had not ended 50 minutes into the run (drc at
+38 of its 98 windows, a timing audit at SS after 27 minutes on one thread),
+when the session had to close. Their results are not known from this run;
+the run's own folder is not committed.

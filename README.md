@@ -7,41 +7,43 @@ GCC2 HDLC channels of up to 512 ODUs, and delivers every flit 8 cycles later.
 It is built flat in ASAP7 with 19 SRAM macros and about 50,000 cells, by the
 Yosys and OpenROAD Tcl flow in `flow/`.
 
-<img src="runs/placed.png" width="260" alt="Placed ohp_slice: flit pins west and east, APS and GCC macros in the centre, context and BIP macros along the south edge, keep-out in the south-east corner">
+<img src="runs/routed.png" width="260" alt="Routed ohp_slice, wires on M4 (blue), M5 (green), M6 (orange) and M7 (red): APS and GCC macros in the centre, context and BIP macros along the south edge, keep-out in the south-east corner">
 
-The design is **not signed off**. It is placed and has a clock tree and a
-global route at 1.0 GHz, but detailed routing does not converge yet, so there
-is no GDS and no whole sign-off run (see State below).
+The design is **not signed off**. The whole flow reaches a routed database
+with no router violation and a GDS (run f3), and the whole sign-off ran on
+it in both modes at SS, TT and FF (run s1): timing, clock balance after
+routing and slew are the open items (see State below). The ECO stage that
+would repair them was started on the routed database and stopped unfinished.
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). Runs r6, f1 and
-g1 used the RTL of commit `d7cc00c`, before the last RTL change (delay stages
-gated in 128-bit segments, made because f1 missed the skew limit); the bench,
-coverage and mutant figures are from the last commit. Placement figures are at
-the slow corner with ideal clocks and placement parasitics.
+Each figure names the run that made it (records in `runs/`). Runs f3 and s1
+used the frozen RTL of commit `dfecb93`; the bench, coverage and mutant
+figures are from the last commit. Sign-off figures are from run s1 on the
+routed database of f3 with fill, before any ECO.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 flit per cycle | 1.000 | bench `workload` (`signoff --only bench`) |
 | Latency | at most 12 cycles, the same for every flit | 8, spread 0 | bench, all twelve runs |
 | Contexts and macros | 384 to 512 contexts | 512, 19 macros | design |
-| Size | about 50,000 cells | 50,242 synthesized, 54,040 placed | r6 |
-| Starting utilization | 52% | 51.76% | r6 |
-| Outline | 1.5 times as tall as wide | 176.688 x 265.680 um (1.504) | r6 |
+| Size | about 50,000 cells | 49,990 synthesized, 62,332 routed (taps and fill left out) | f2 synthesis, f3 |
+| Starting utilization | 52% | 51.7% | f2 floorplan |
+| Outline | 1.5 times as tall as wide | 176.688 x 265.680 um (1.504), 46,942 um2 | f2 floorplan |
 | Flit pins | M4 and M6, west in, east out | 634 on M4, 404 on M6 each edge | r6 |
-| Setup, core_clk, SS | no negative slack | +8.9 ps placed | r6 |
-| Hold, SS | no negative slack | +19.6 ps placed | r6 |
-| SLVT share | at most 32% of cells | 3.9% placed | r6 |
+| Setup, SS | no negative slack | -23.9 ps, 6 endpoints (func) | s1 |
+| Hold, FF | no negative slack | -68.5 ps, 532 endpoints (func); shift alike | s1 |
+| Insertion delay, skew (routed) | 350 ps, 80 ps | 341.6 ps, 105.0 ps at SS; 265.7 ps, 92.7 ps at FF (skew missed) | f3, `make check-clocks` |
+| Scheduled latency (routed) | within 15 ps at SS and FF | fifo_write within; the five core_clk groups 8 to 59 ps early at SS | f3 |
+| Hold buffers | under 10% of cell area | 4,186, 3.22% (305.2 um2) | f3 final database |
+| SLVT share | at most 32% of cells | 10.61% | f3 final database |
+| Detailed routing | no violation | 0 after five passes | f3 |
 | Coverage | 90% of lines and branches | 100% lines, 99.3% branches | `signoff --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | `signoff --only mutants` |
-| Gate-level runs | every run from 3 random starts and all ones | 12 of 12 on the synthesized and placed netlists | g1 |
-| Insertion delay, skew | 350 ps, 80 ps | 358.7 ps, 98.8 ps at SS (missed); 363.8 ps, 104.9 ps with segmented gates | f1, f2, tree on placement estimates |
-| Scheduled latency | within 15 ps at SS and FF | 4 of 5 core_clk groups within; context 15.6 ps off | f1 |
-| Hold buffers | under 10% of cell area | 6.42% (617 um2) | f1, after the tree |
-| Setup and hold after global route | no negative slack | -16.0 ps setup SS, -6.4 ps hold FF | f1 |
-| Routing, DRC, LVS | clean | open: detailed routing does not converge | b2, f1 |
-| Static IR drop | 3% per rail | open | not routed |
+| Scan shift | every chain | 16 chains pass on the final netlist | f3, `scripts/scan_shift_sim` |
+| Four-state reset | no unknown control output | passes on the synthesized netlist | `scripts/xprop_sim` |
+| Equivalence, structure, crossings, LVS | pass | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | s1 |
+| Slew | Liberty and SDC limits | 120 pins over at SS (func and shift) | s1 |
 
 ## Layout of the repository
 
@@ -75,26 +77,42 @@ and runs the whole sign-off with the own checks.
 
 ## State
 
-RTL freeze is declared: the RTL changes only with a reason from a report, a
-review or a failing test.
+RTL freeze is declared: the RTL of commit `dfecb93` is frozen and changes
+only with a reason from a report, a review or a failing test.
 
 Closed: specification, review table, reference model, RTL, testbench (twelve
 runs, all passing at 512 and 384 contexts), coverage and mutants in CI,
-placement on the designed floorplan at 1.0 GHz, gate-level runs of the
-synthesized netlist, clock-domain crossings and netlist structure (sign-off
-checks on the placed netlist), and the hold-buffer and Vt-mix budgets after the
-clock tree.
+placement on the designed floorplan at 1.0 GHz, scan chains cut again by
+clock leaf after the tree, hold repair in both modes, detailed routing with
+no violation, fill and GDS, and these sign-off checks on the routed
+database (run s1): bench, coverage, design, size, structure, crossings,
+equivalence, placement, grid, macros, LVS, parasitics, corners and power.
+The own checks on the final database pass for hold-buffer area (3.22%), SLVT
+share (10.61%), the scan shift of all sixteen chains and the four-state
+reset run.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Detailed routing stops at about 17,000 markers on M2 and M3 (runs b2 and
-  f1). The 8,500 to 9,500 hold buffers, most of them on scan inputs of chains
-  stitched by location before the tree, crowd pin access there. The next step
-  is to restitch the chains by clock leaf after the tree.
-- The core_clk tree misses its insertion and skew limits (358.7 to 363.8 ps
-  and 98.8 to 104.9 ps against 350 and 80). Splitting each delay stage's clock
-  gate into 128-bit segments (run f2) did not help: the spread lies between
-  gated and ungated branches, which the tree builder balances coarsely, so the
-  next change is in the clock tree script.
-- GDS, hand-off views, IR drop, DRC, LVS and the whole sign-off run follow the
-  routed database.
+- Timing on the routed database before any ECO: setup -23.9 ps at SS
+  (6 endpoints), hold -68.5 ps at FF (532 endpoints), and 120 pins over the
+  slew limit at SS. The ECO stage (func, then shift) repairs them on
+  extracted parasitics; its first run added 1,627 hold buffers but its
+  detailed route walked the whole die and was stopped for time.
+- The core_clk tree after routing: 105.0 ps of skew at SS against 80 ps, and
+  the scheduled macro groups 8 to 59 ps early, because the branch balance
+  and the macro joins worked on placement estimates. Insertion delay is
+  within its limit (341.6 ps).
+- Static IR drop on VSS: 3.65% against 3%, at the keep-out's north edge.
+- Not judged yet on the routed database: run s1 had not finished its drc,
+  routing, gatesim, mutants, rtl, clocks, sdc, constrained, exceptions and
+  record checks when the session closed (runs/s1_signoff.rst). Mutants,
+  bench and coverage pass in CI on the RTL.
+
+The hand-off views (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF,
+SDC of both modes) were written by `flow/views.tcl` from the same final
+database, one corner a session, and are not committed.
+
+The sign-off and own-check figures above were made stage by stage in one
+build folder with the committed scripts (runs f3 and s1), not by one
+`make signoff` from a clean checkout; the tree stage's database is run c2's,
+built by the same script before comments were edited.
