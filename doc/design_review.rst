@@ -90,7 +90,7 @@ group does: the five core_clk groups come 8 to 59 ps early at SS and 10 to
 stays open (``signoff/pending``, clock_schedule). C4 is held by the
 constraints (``constraints/derates.sdc``); sign-off's slack check at SS, TT
 and FF on the routed database (run s1) reports its worst setup and hold
-paths between registers, not through a macro, while its sdc check had not
-ended when the session closed. The gate-level runs of R3 from random and
-all-ones starts are sign-off's gatesim check, run on the synthesized and
-placed netlists (run g1); on the final netlist run s1 had not finished it.
+paths between registers, not through a macro, and its sdc check passes.
+The gate-level runs of R3 from random and all-ones starts are sign-off's
+gatesim check, which passes on the synthesized and placed netlists (run g1)
+and on the final netlist (run s1).

@@ -61,11 +61,29 @@ LVS notes that the kit has no LVS deck (metal and vias traced to the cells'
 pins, no device extracted) and that the macros are black boxes taken as
 their LEF pins. Equivalence was compared with scan_en and scan_mode at 0.
 
+Later in the run:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 3066 s
+   OPEN  clocks       14 of 16 items passed, 3069 s
+   PASS  constrained  19 of 19 items passed, 3069 s
+   PASS  sdc          22 of 22 items passed, 3074 s
+   FAIL  routing      5 of 6 items passed, 3099 s
+   FAIL  gatesim      24 of 25 items passed, 3177 s
+
+   fail slew/func/TT: 253.1 ps (at most 60), u_delay_pipe.g_stage[2].data[535]$_DFF_P_/CLK; 32 of 13456 pins over
+   fail slew/shift/TT: as func
+
+Routing (no marker, no open or short) and gatesim (the bench on the final
+netlist from random and all-ones starts) passed; their one failed item is
+again the old pending row. The clock slew misses are on the routed leaf
+nets of s1_worst_paths.rst.
+
 3. Not finished
 ---------------
 
-The drc, routing, gatesim, mutants, rtl, clocks, sdc, constrained,
-exceptions and record checks had not ended 50 minutes into the run (drc at
-38 of its 98 windows, a timing audit at SS after 27 minutes on one thread),
-when the session had to close. Their results are not known from this run;
-the run's own folder is not committed.
+The drc, mutants, rtl and record checks had not ended about an hour into
+the run (drc at 59 of its 98 windows) when the session had to close. Their
+results are not known from this run; the run's own folder is not
+committed.

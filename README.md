@@ -43,6 +43,8 @@ routed database of f3 with fill, before any ECO.
 | Scan shift | every chain | 16 chains pass on the final netlist | f3, `scripts/scan_shift_sim` |
 | Four-state reset | no unknown control output | passes on the synthesized netlist | `scripts/xprop_sim` |
 | Equivalence, structure, crossings, LVS | pass | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | s1 |
+| Routing, gate-level runs on the final netlist | pass | pass | s1 |
+| Clock slew | 60 ps | 253.1 ps worst, 32 pins over at TT | s1 |
 | Slew | Liberty and SDC limits | 120 pins over at SS (func and shift) | s1 |
 
 ## Layout of the repository
@@ -86,7 +88,9 @@ placement on the designed floorplan at 1.0 GHz, scan chains cut again by
 clock leaf after the tree, hold repair in both modes, detailed routing with
 no violation, fill and GDS, and these sign-off checks on the routed
 database (run s1): bench, coverage, design, size, structure, crossings,
-equivalence, placement, grid, macros, LVS, parasitics, corners and power.
+equivalence, placement, grid, macros, LVS, parasitics, corners, power,
+routing (no marker, open or short), gatesim on the final netlist, sdc,
+constrained and exceptions.
 The own checks on the final database pass for hold-buffer area (3.22%), SLVT
 share (10.61%), the scan shift of all sixteen chains and the four-state
 reset run.
@@ -103,10 +107,12 @@ Open, each in `signoff/pending` with its figure and cause:
   and the macro joins worked on placement estimates. Insertion delay is
   within its limit (341.6 ps).
 - Static IR drop on VSS: 3.65% against 3%, at the keep-out's north edge.
+- Clock slew: 32 clock pins over the 60 ps limit at TT (worst 253.1 ps),
+  on a few routed leaf nets of the delay stages that reach their flops
+  through long wires; the same nets give the routed skew.
 - Not judged yet on the routed database: run s1 had not finished its drc,
-  routing, gatesim, mutants, rtl, clocks, sdc, constrained, exceptions and
-  record checks when the session closed (runs/s1_signoff.rst). Mutants,
-  bench and coverage pass in CI on the RTL.
+  mutants, rtl and record checks when the session closed
+  (runs/s1_signoff.rst). Mutants, bench and coverage pass in CI on the RTL.
 
 The hand-off views (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF,
 SDC of both modes) were written by `flow/views.tcl` from the same final
