@@ -27,7 +27,7 @@ routed database of f3 with fill, before any ECO.
 | Throughput | 1 flit per cycle | 1.000 | bench `workload` (`signoff --only bench`) |
 | Latency | at most 12 cycles, the same for every flit | 8, spread 0 | bench, all twelve runs |
 | Contexts and macros | 384 to 512 contexts | 512, 19 macros | design |
-| Size | about 50,000 cells | 49,990 synthesized, 62,332 routed (taps and fill left out) | f2 synthesis, f3 |
+| Size | about 50,000 cells | 49,990 synthesized, 62,332 in the final database (macros, taps and fill left out) | f2 synthesis, f3 |
 | Starting utilization | 52% | 51.7% | f2 floorplan |
 | Outline | 1.5 times as tall as wide | 176.688 x 265.680 um (1.504), 46,942 um2 | f2 floorplan |
 | Flit pins | M4 and M6, west in, east out | 634 on M4, 404 on M6 each edge | r6 |
@@ -46,6 +46,7 @@ routed database of f3 with fill, before any ECO.
 | Routing, gate-level runs on the final netlist | pass | pass | s1 |
 | Clock slew | 60 ps | 253.1 ps worst, 32 pins over at TT | s1 |
 | Slew | Liberty and SDC limits | 120 pins over at SS (func and shift) | s1 |
+| Static IR drop | 3% per rail | VDD within; VSS 3.65% (25.5 mV) | s1, feed points every 20 um on the M7 straps |
 
 ## Layout of the repository
 
