@@ -44,6 +44,7 @@ routed database of f3 with fill, before any ECO.
 | Four-state reset | no unknown control output | passes on the synthesized netlist | `scripts/xprop_sim` |
 | Equivalence, structure, crossings, LVS | pass | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | s1 |
 | Routing, gate-level runs on the final netlist | pass | pass | s1 |
+| DRC | clean | 43 markers of M4.W.2 at the north-edge pins (98 of 486 windows) | s1 |
 | Clock slew | 60 ps | 253.1 ps worst, 32 pins over at TT | s1 |
 | Slew | Liberty and SDC limits | 120 pins over at SS (func and shift) | s1 |
 | Static IR drop | 3% per rail | VDD within; VSS 3.65% (25.5 mV) | s1, feed points every 20 um on the M7 straps |
@@ -90,7 +91,7 @@ clock leaf after the tree, hold repair in both modes, detailed routing with
 no violation, fill and GDS, and these sign-off checks on the routed
 database (run s1): bench, coverage, design, size, structure, crossings,
 equivalence, placement, grid, macros, LVS, parasitics, corners, power,
-routing (no marker, open or short), gatesim on the final netlist, sdc,
+routing (no marker, open or short), gatesim on the final netlist, rtl, sdc,
 constrained and exceptions.
 The own checks on the final database pass for hold-buffer area (3.22%), SLVT
 share (10.61%), the scan shift of all sixteen chains and the four-state
@@ -111,9 +112,11 @@ Open, each in `signoff/pending` with its figure and cause:
 - Clock slew: 32 clock pins over the 60 ps limit at TT (worst 253.1 ps),
   on a few routed leaf nets of the delay stages that reach their flops
   through long wires; the same nets give the routed skew.
-- Not judged yet on the routed database: run s1 had not finished its drc,
-  mutants, rtl and record checks when the session closed
-  (runs/s1_signoff.rst). Mutants, bench and coverage pass in CI on the RTL.
+- DRC: 43 markers of M4.W.2 on the north-edge pins, which are drawn 0.5 um
+  deep against a 0.48 um limit (the deck sampled 98 of 486 windows).
+- Not judged yet on the routed database: run s1 had not finished its mutants
+  and record checks when the session closed (runs/s1_signoff.rst). Mutants,
+  bench and coverage pass in CI on the RTL.
 
 The hand-off views (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF,
 SDC of both modes) were written by `flow/views.tcl` from the same final
