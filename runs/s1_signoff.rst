@@ -97,9 +97,26 @@ markers sit on the north-edge pins, which ``flow/pins.tcl`` draws as M4 bars
 0.5 um deep, 20 nm over the rule; the deck sampled 98 windows, so other
 north pins of the same shape will show the same marker.
 
-3. Not finished
----------------
+3. Verdict
+----------
 
-The mutants and record checks had not ended when the session had to close.
-Mutants pass in CI on the RTL (93.3% and 90.0%); the record (runs/signoff.csv)
-needs a whole run with ``--record``. The run's own folder is not committed.
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3972 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL ohp_slice (not signed off): 12 passed; failed: gatesim, equiv, rtl, placement,
+        macros, grid, routing, antenna, power, lvs, corners, parasitics; open: ir, drc, slack,
+        clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+   figures: bench_flits_per_cycle=1 bench_latency_cycles=8 synth_cells=49971 die_area_um2=46942
+        core_area_um2=45050 cell_area_um2=9483.2 wire_length_um=6.2927e+05 power_mw=210.81
+        period_ns=1 setup_slack_ns=-0.023892 hold_slack_ns=-0.068485 timed_endpoints=61200
+
+Every check in the "failed" list failed only on its old pending row (the
+checks themselves passed), and those rows are gone from ``signoff/pending``;
+the open checks are listed there with their figures. With the present
+pending list the same database would read SIGNOFF OPEN. The record check
+needs a whole run with ``--record``, which was not made, so
+``runs/signoff.csv`` does not exist yet. The run took 66 minutes on
+``-j 6``; the run's own folder is not committed.

@@ -91,6 +91,7 @@ clock leaf after the tree, hold repair in both modes, detailed routing with
 no violation, fill and GDS, and these sign-off checks on the routed
 database (run s1): bench, coverage, design, size, structure, crossings,
 equivalence, placement, grid, macros, LVS, parasitics, corners, power,
+mutants, goals,
 routing (no marker, open or short), gatesim on the final netlist, rtl, sdc,
 constrained and exceptions.
 The own checks on the final database pass for hold-buffer area (3.22%), SLVT
@@ -114,9 +115,13 @@ Open, each in `signoff/pending` with its figure and cause:
   through long wires; the same nets give the routed skew.
 - DRC: 43 markers of M4.W.2 on the north-edge pins, which are drawn 0.5 um
   deep against a 0.48 um limit (the deck sampled 98 of 486 windows).
-- Not judged yet on the routed database: run s1 had not finished its mutants
-  and record checks when the session closed (runs/s1_signoff.rst). Mutants,
-  bench and coverage pass in CI on the RTL.
+- Record: `runs/signoff.csv` needs a whole run with `--record`, not made yet.
+
+Run s1 ended SIGNOFF FAIL only because twelve checks that passed still had
+old pending rows; with the present `signoff/pending` the open items above
+are the whole list. Its figures: 49,971 synthesized cells (sign-off's
+count), 9,483.2 um2 of cell area, 629,270 um of wire, 210.8 mW on the
+workload.
 
 The hand-off views (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF,
 SDC of both modes) were written by `flow/views.tcl` from the same final
