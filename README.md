@@ -11,8 +11,9 @@ Yosys and OpenROAD Tcl flow in `flow/`.
 
 The design is **not signed off**. The whole flow reaches a routed database
 with no router violation and a GDS (run f3), and the whole sign-off ran on
-it in both modes at SS, TT and FF (run s1): timing, clock balance after
-routing and slew are the open items (see State below). The ECO stage that
+it in both modes at SS, TT and FF (run s1): timing, clock skew and clock
+slew after routing, data slew, the VSS drop and one DRC rule at the north
+pins are the open items (see State below). The ECO stage that
 would repair them was started on the routed database and stopped unfinished.
 
 ## Targets and results
