@@ -153,7 +153,7 @@ bench-384:
 # Every level from a clean checkout to GDS, then sign-off and the own checks
 signoff: final views
 	status=0; \
-	$(SIGNOFF) -j $(FLOW_THREADS) || status=1; \
+	$(SIGNOFF) -j $(FLOW_THREADS) --record || status=1; \
 	$(MAKE) backend-checks || status=1; \
 	$(MAKE) bench-384 || status=1; \
 	exit $$status

@@ -81,6 +81,123 @@ foreach {port_name cell} $port_buffers {
         -net_name ${port_name}_tree -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 2.0}]]
 }
 
+# ============================================================================
+# Leaf buffers
+# ============================================================================
+
+# Below the clock gates of the delay and merge pipelines, whose flops spread
+# over much of the die, the tree builder left leaf buffers up to 110 um from
+# their flops and leaf nets 70 um long (run f3: 256 ps of slew and 85 ps of
+# wire at a delay-stage flop once routed). The flops of each gated tree are
+# dealt out again among its leaf buffers by nearest centre, at most a quarter
+# over the mean on each, and every leaf buffer then stands at the centre of
+# its flops, with the tree builder's dummy loads beside it. The number of
+# buffers on every path stays as built. An extra level for the long leaves
+# instead (run c3) made them the latest branches and the balance then added
+# 3,551 delay buffers.
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [box_center [[$iterm getInst] getBBox]] x y }
+    return [list $x $y]
+}
+
+proc centre_of {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list [expr {int($x / [llength $points])}] [expr {int($y / [llength $points])}]]
+}
+
+# Leaf nets: clock nets driven by a buffer whose loads are flops, besides
+# dummy loads
+set leaf_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set flops {}
+    set dummies {}
+    set only_flops 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[string match BUF* $master_name]} {
+            if {[[$inst findITerm Y] getNet] eq "NULL"} { lappend dummies $inst } else { set only_flops 0 }
+        } elseif {[string match ICG* $master_name] || [[$inst getMaster] isBlock]} {
+            set only_flops 0
+        } else {
+            lappend flops $iterm
+        }
+    }
+    if {!$only_flops || $driver eq "" || ![llength $flops]} continue
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    set tree [expr {[regexp {__leaf_(.+)$} [$net getName] -> gated] ? $gated : [$net getName]}]
+    dict lappend leaf_nets $tree [dict create net $net driver $driver flops $flops dummies $dummies]
+}
+
+set dealt 0
+set moved 0
+dict for {tree leaves} $leaf_nets {
+    set flops {}
+    set centres {}
+    foreach leaf $leaves {
+        set points [lmap iterm [dict get $leaf flops] { iterm_xy $iterm }]
+        lappend centres [centre_of $points]
+        lappend flops {*}[dict get $leaf flops]
+    }
+    set flop_xy [lmap iterm $flops { iterm_xy $iterm }]
+    set count [llength $leaves]
+    set capacity [expr {int(ceil(1.25 * [llength $flops] / double($count)))}]
+    set owner [lrepeat [llength $flops] 0]
+    if {$count > 1} {
+        for {set pass 0} {$pass < 8} {incr pass} {
+            set pairs {}
+            foreach point $flop_xy index [lsearch -all $flops *] {
+                lassign $point x y
+                foreach centre $centres leaf_index [lsearch -all $centres *] {
+                    lappend pairs [list [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}] \
+                                       $index $leaf_index]
+                }
+            }
+            set owner [lrepeat [llength $flops] -1]
+            set load [lrepeat $count 0]
+            foreach pair [lsort -integer -index 0 $pairs] {
+                lassign $pair distance index leaf_index
+                if {[lindex $owner $index] >= 0 || [lindex $load $leaf_index] >= $capacity} continue
+                lset owner $index $leaf_index
+                lset load $leaf_index [expr {[lindex $load $leaf_index] + 1}]
+            }
+            set centres [lmap leaf_index [lsearch -all $centres *] {
+                set points {}
+                foreach point $flop_xy index_owner $owner {
+                    if {$index_owner == $leaf_index} { lappend points $point }
+                }
+                expr {[llength $points] ? [centre_of $points] : [lindex $centres $leaf_index]}
+            }]
+        }
+        foreach iterm $flops index_owner $owner {
+            set net [dict get [lindex $leaves $index_owner] net]
+            if {[$iterm getNet] eq $net} continue
+            $iterm disconnect
+            $iterm connect $net
+            incr dealt
+        }
+    }
+    foreach leaf $leaves centre $centres {
+        lassign $centre x y
+        lassign [[dict get $leaf driver] getLocation] driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) <= 5 * $dbu} continue
+        [dict get $leaf driver] setLocation $x $y
+        foreach dummy [dict get $leaf dummies] { $dummy setLocation $x $y }
+        incr moved
+    }
+}
+puts "leaf trees [dict size $leaf_nets]: $dealt flops dealt to another leaf, $moved leaf buffers moved"
+
 detailed_placement
 estimate_parasitics -placement
 

@@ -7,6 +7,7 @@ stage_start grid
 
 read_physical_views
 read_db $build_dir/macros.odb
+set block [ord::get_db_block]
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -41,7 +42,29 @@ define_pdn_grid -name macros -voltage_domains CORE -macro \
     -cells {fakeregfile_128x64 fakeram_256x128} -halo {2 2 2 2}
 add_pdn_connect -grid macros -layers {M4 M5}
 
+# The keep-out's routing obstructions end 54 nm short of its north edge,
+# too close for the via stack from the rail on that edge up to M5, so the
+# rail of the first row above the keep-out had no via east of x = 141 um
+# (run s1: VSS 3.65% there). They are pulled 0.27 um further south while
+# the grid is built and restored after it, so that the straps end just
+# inside the keep-out and no signal wire can enter it.
+set keepout_obstructions {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend keepout_obstructions [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+}
+foreach obstruction $keepout_obstructions {
+    lassign $obstruction layer x0 y0 x1 y1
+    odb::dbObstruction_create $block $layer $x0 $y0 $x1 [expr {$y1 - 270}]
+}
+
 pdngen
+
+foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
+foreach obstruction $keepout_obstructions {
+    odb::dbObstruction_create $block {*}$obstruction
+}
 
 # ============================================================================
 # Checks
