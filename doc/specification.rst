@@ -258,8 +258,9 @@ The 1,038 flit pins of each side span the west and east edges above the
 keep-out, in the same order on both, so that each bit runs straight across.
 They are split between M4 at a 0.24 um pitch (634 pins) and M6 at a 0.32 um
 pitch (404 pins), clear of the M6 straps, because 1,038 pins on one layer do
-not fit in the 195 um of edge. The 189 pins of the north edge are placed with
-explicit shapes. The south edge has no pins.
+not fit in the 195 um of edge. The 189 pins of the north edge are M4 bars
+0.432 um deep, because M4 may be at most 0.48 um wide across its direction.
+The south edge has no pins.
 
 4.4 Layers
 ----------
@@ -275,7 +276,9 @@ straps (0.12 um) and M6 straps (0.288 um) at a 5.4 um pitch across the core
 and over the macros, and M7 straps (0.544 um at a 10.8 um pitch) that carry the
 block's supply pins. The macros' M4 supply bars are joined by the M5 straps
 that cross them. The V6 cuts between M6 and M7 are spaced 45 nm apart, as the
-rules require. The static drop is analysed with feed points every 20 um along
+rules require. The straps over the keep-out's column end 0.27 um inside the
+keep-out, so that the rail on its north edge has its vias up to M5. They are
+supply wiring only, and no signal wire enters the keep-out. The static drop is analysed with feed points every 20 um along
 each M7 strap, at 3 mW for each 1R1W macro (the FIFO macros, at 1.5 mW, are taken
 at the same master's 3 mW) and 4 mW for each 256x128 macro.
 
@@ -300,6 +303,13 @@ ahead of its clock input until its registers' mean latency is within a
 buffer's step of a common target, 40 ps before the latest register. The
 tree builder's own delay buffers are taken out first. Only delay is added,
 so the latest register sets the insertion delay.
+
+Below a clock gate whose registers spread over much of the die, the tree
+builder's leaf buffers stand where its H-tree puts them, up to 110 um from
+their flops. The flops of each gated tree are therefore dealt out again
+among that tree's leaf buffers by nearest centre, with at most a quarter
+over the mean on each leaf, and each leaf buffer is moved to the centre of
+its flops. The number of buffers on each clock path stays as built.
 
 7 Test
 ======

@@ -64,7 +64,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 # placement estimate, so slew and setup are repaired before the routes are
 # drawn. Hold is left to the ECO stage on extracted parasitics: with the
 # guides updated after every buffer, the hold repair of 3,139 endpoints
-# had not ended after 25 minutes (run c3), while the ECO stage repaired
+# had not ended after 15 minutes (run c3), while the ECO stage repaired
 # 1,156 endpoints of run f3 in under 6 minutes.
 set_dont_use $repair_dont_use
 global_route -start_incremental

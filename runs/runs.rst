@@ -146,6 +146,16 @@ standard-cell area without tap cells.
      - 0 (router)
      - 9,483
      - f3_routed.rst, s1_signoff.rst
+   * - c3
+     - 3cecf44
+     - global route, before its repair
+     - -34.3
+     - -1,689.7
+     - -36.2
+     - 0
+     - n/a
+     - n/a
+     - c3_leaf_dealing.rst
 
 Run f2 (f2_segmented_gates.rst) built the clock tree alone on the RTL with
 segmented delay-stage gates: 104.9 ps of skew and 363.8 ps of insertion.
@@ -153,6 +163,17 @@ segmented delay-stage gates: 104.9 ps of skew and 363.8 ps of insertion.
 Row f3 gives sign-off's figures of run s1 on the routed database with fill
 (extracted parasitics, before any ECO); its DRC column is the router's
 count, since sign-off's drc check had not ended (s1_signoff.rst).
+
+Run c3 (c3_leaf_dealing.rst) continued from the placement of f3 with the
+leaf flops of each gated tree dealt out again by nearest centre. It was
+stopped in the hold repair at global route, so its row gives the guides'
+figures before any repair there. Run e1 in the same record tried the ECO
+stage's single detailed route on the routed database of f3 and was stopped
+early.
+
+The new north pins and grid were taken through placement on the synthesized
+netlist of f3 before the release run: the floorplan check passed and placed
+setup slack at SS was +9.4 ps.
 
 Runs c1 and c2 (c2_branch_balance.rst) built the clock tree alone on RTL
 3cecf44 with the tree builder's delay buffers taken out and the branches
