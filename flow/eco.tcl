@@ -4,10 +4,7 @@
 
 # The stage runs once a mode: eco.tcl in func on the routed database, then
 # eco_shift.tcl (which sets eco_mode) in shift on the result, since one
-# session holds one mode's constraints. The func pass leaves the nets that
-# it touched with guides but no wires, and the shift pass draws them with
-# its own, so that detailed routing runs once (one pass over the die took
-# about 45 minutes in run f3).
+# session holds one mode's constraints.
 
 source flow/open.tcl
 if {![info exists eco_mode]} { set eco_mode func }
@@ -64,22 +61,11 @@ proc electrical_violations {} {
     return $count
 }
 
-proc unrouted_nets {} {
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-        if {[$net getWire] eq "NULL"} { incr count }
-    }
-    return $count
-}
-
 set worst [corner_slack routed]
 # Slew, capacitance and fanout are repaired in func; shift judges hold only.
 set electrical [expr {$eco_mode eq "func" ? [electrical_violations] : 0}]
-set unrouted [unrouted_nets]
-puts "electrical violations $electrical, nets without wires $unrouted"
-if {$worst >= 0 && $electrical == 0 && $unrouted == 0} {
+puts "electrical violations $electrical"
+if {$worst >= 0 && $electrical == 0} {
     puts "nothing to repair"
     stage_end $eco_output
     exit
@@ -158,10 +144,6 @@ foreach net [$block getNets] {
 puts "nets rerouted $reroute, cells added or resized [llength $changed_cells]"
 global_route -end_incremental
 connect_supplies
-if {$eco_mode eq "func"} {
-    stage_end $eco_output
-    exit
-}
 
 detailed_route -droute_end_iter 64 \
     -output_drc $report_dir/eco_${eco_mode}_drc.rpt -verbose 1

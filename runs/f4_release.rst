@@ -1,0 +1,133 @@
+f4: make signoff from a clean checkout
+========================================
+
+1. Run
+------
+
+``make signoff FLOW_THREADS=14`` in a fresh clone of commit ``8d87bc3``
+(RTL dfecb93, design files 3cecf44), with an empty build folder. Before the
+stages that they change had started, the clone was brought forward to
+``cd78f24`` (hold repair taken out of the global-route stage) and to
+``1820b27`` (IR feed points regenerated from this run's own grid). Every
+stage therefore ran the scripts of ``1820b27``, except for comments in
+``flow/global_route.tcl``. The changes against run f3 are those of
+c3_leaf_dealing.rst, the north pins drawn 0.432 um deep, and the grid's vias
+on the rail along the keep-out's north edge.
+
+2. Stages
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+     - Result
+   * - synthesis
+     - 74
+     - 49,990 cells, 20,935.8 um2 with macros
+   * - floorplan, grid, pins
+     - 130
+     - die as f3; north pins 0.432 um deep
+   * - global placement to detailed placement
+     - 532
+     - placed setup slack +9.4 ps at SS (placement estimates)
+   * - clock tree
+     - 466
+     - 2,308 flops dealt to another leaf, 158 leaf buffers moved, 4,020
+       delay buffers; register latency 295.5 to 362.4 ps (estimate)
+   * - scan chains cut by leaf
+     - 25
+     - 1,652 leaf changes
+   * - repair after the tree
+     - 369
+     - 2,719 hold buffers; setup +10.1 ps at SS, hold +1.9 ps at FF (estimate)
+   * - shift hold
+     - 127
+     - 1,314 hold buffers; shift hold +1.7 ps at FF (estimate)
+   * - global route
+     - 1,016
+     - no overflow, 22.3% of resources; 99 slew buffers, 55 setup
+       buffers, 144 cells resized
+   * - detailed route
+     - 6,464
+     - 17,453, 1,428, 705, 18, 6 markers, then one left to the end
+
+The guides' parasitics put setup at -87.1 ps before the repair there and
+-110.3 ps after it (hold -53.7 ps at FF). The extracted routed database came
+out at -82.4 ps setup at SS and -38.6 ps hold at FF.
+
+The one marker that detailed routing left is an end-of-line keep-out on M4
+between two read-data nets of a FIFO macro (``u_msg_port.g_fifo[1]``, at
+30.673, 237.048 um), next to the macro's pins.
+
+3. Routed database
+------------------
+
+On the routed database before the ECO stage (extracted, one corner a
+session, ``/tmp`` scripts not committed, figures only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - f3
+     - f4
+   * - Setup, SS
+     - -23.9 ps
+     - -82.4 ps
+   * - Hold, FF
+     - -68.5 ps
+     - -38.6 ps
+   * - Pins over the slew limit, SS
+     - 120 (sign-off)
+     - 18
+   * - Clock pins over 60 ps at TT
+     - 32, worst 253.1 ps
+     - 0, worst 35.7 ps
+
+The leaf dealing removed every clock slew miss. Setup is worse than in f3,
+on two paths that the tree and the placement of this run made long:
+
+.. code-block:: text
+
+   sweep_active -> u_aps_inserter.g_macro[0].u_sram.u_macro/wd_in[22]   -82.44 ps
+     launch 314.7 ps; place6951 (BUFx5) drives 54 loads, 198.4 ps
+     capture at the APS macro 176.0 ps (intended 203 ps at SS)
+   u_aps_inserter.macro_s3[0] -> u_aps_inserter.value[27]              -60.41 ps
+     launch 410.6 ps: clkbal_4013 82.8 ps, most of it the wire from
+     clkbuf_6_14__f_core_clk_regs to the chain, which the leaf buffer's
+     move to its flops lengthened; capture 288.4 ps
+
+The first is the clear sweep's write enable fanning out to the APS macros'
+write data, which repair at global route did not buffer because its slew
+stays within the limit. The second is a branch whose balance chain stands
+beside a leaf buffer that moved to its flops, so that the wire from the tree
+to the chain is long and was estimated on M5's resistance.
+
+4. ECO
+------
+
+The func pass found 18 slew and capacitance misses, 35 setup endpoints and
+1,172 hold endpoints: 12 slew buffers, 26 cells resized, 1,266 hold buffers,
+1,273 nets left for routing (296 s).
+
+The shift pass then found 31 hold endpoints at FF (29 buffers) and ran one
+detailed route for the 2,551 nets of both passes. Its first pass, which
+had been clean at 10% on the routed database of f3 (run e1), reported
+694,491 markers at 50% and 1,103,759 at 60% after about 20 minutes, and the
+run was stopped there. The markers sit on new repair nets (net10118,
+net10174, net10309 and others) at their own M2 pins, with the router's
+warning that it could not place marker cost around them. The likely cause,
+not checked, is that the shift session's incremental global route wrote
+guides only for the nets that it changed itself, so that the 1,273 nets
+left unrouted by the func pass reached the router without guides. Run e1,
+which took the same path on f3, had been stopped at 10%, before the region
+where the markers began. ``flow/eco.tcl`` is back to one detailed route a
+mode, each session routing the nets that it changed, as in f3; that version
+started clean in f3 but has not finished a run either.
+
+``make signoff`` therefore did not finish. The routed database was taken
+through the finish stage alone (fill and GDS, ``FLOW_BUILD=build/pre_eco``),
+and sign-off ran on that, as run s2 below. The hand-off views were not
+written for it.
