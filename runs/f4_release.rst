@@ -131,3 +131,38 @@ started clean in f3 but has not finished a run either.
 through the finish stage alone (fill and GDS, ``FLOW_BUILD=build/pre_eco``),
 and sign-off ran on that, as run s2 below. The hand-off views were not
 written for it.
+
+5. Own checks
+-------------
+
+``scripts/check_clocks.tcl`` on the routed database (extracted, one corner
+a session):
+
+.. code-block:: text
+
+   SS  insertion delay max 385.7 ps at u_context_store.track_odu[7]$_DFF_P_/CLK
+       134 core_clk sinks over 350 ps
+       unscheduled core_clk registers 13234, latency 273.7 to 385.7 ps, skew 112.0 ps
+   FF  insertion delay max 279.5 ps, latency 195.4 to 279.5 ps, skew 84.1 ps
+
+   group        pins  intended SS   min    max   result   intended FF   min    max   result
+   context        16     303.0    254.0  306.6   FAIL       218.0     184.7  217.5   FAIL
+   bip             2     303.0    309.3  310.3   pass       218.0     228.3  229.2   pass
+   aps             4     203.0    188.6  190.2   pass       146.0     132.7  134.5   pass
+   gcc             4     303.0    286.1  297.1   FAIL       218.0     200.0  212.6   FAIL
+   fifo_read       2     303.0    271.7  299.0   FAIL       218.0     203.2  213.9   pass
+   fifo_write      2      88.0     75.6   75.7   pass        63.0      48.2   48.3   pass
+
+The insertion delay is worse than f3's 341.6 ps. On this run's placement
+the tree builder left the ungated register leaves at up to 359.1 ps before
+the balance (f3: 331.2 ps), the balance then set its target 40 ps below
+that and added 4,020 delay buffers, and the routed latency of the latest
+registers came out about 23 ps above the estimate, where f3's came out
+below it. On f3's placement (run c3) the same dealing moved the latest
+register only from 331.2 to 335.9 ps, so the late leaves of f4 come mainly
+from the tree builder's result on the new placement. No run without the
+dealing was made on this placement to separate the two.
+
+On the final database (routed, with fill): hold buffers 4,033, 294.0 um2,
+3.02% of 9,721.1 um2 of standard-cell area; SLVT 9,590 of 65,382 cells
+(14.67%). Both checks pass.
