@@ -115,17 +115,20 @@ The func pass found 18 slew and capacitance misses, 35 setup endpoints and
 The shift pass then found 31 hold endpoints at FF (29 buffers) and ran one
 detailed route for the 2,551 nets of both passes. Its first pass, which
 had been clean at 10% on the routed database of f3 (run e1), reported
-694,491 markers at 50% and 1,103,759 at 60% after about 20 minutes, and the
+694,491 markers at 30% and 1,103,759 at 60% after about 20 minutes, and the
 run was stopped there. The markers sit on new repair nets (net10118,
 net10174, net10309 and others) at their own M2 pins, with the router's
-warning that it could not place marker cost around them. The likely cause,
-not checked, is that the shift session's incremental global route wrote
-guides only for the nets that it changed itself, so that the 1,273 nets
-left unrouted by the func pass reached the router without guides. Run e1,
-which took the same path on f3, had been stopped at 10%, before the region
-where the markers began. ``flow/eco.tcl`` is back to one detailed route a
-mode, each session routing the nets that it changed, as in f3; that version
-started clean in f3 but has not finished a run either.
+warning that it could not place marker cost around them. The cause was
+not found. One guess was that the func pass's nets lost their guides in the
+hand-over, but the func pass's database, read again and taken through an
+empty incremental global route, still had guides on all 2,551 unrouted nets.
+Another, not checked, is that the new buffers were legalized under the
+existing wires of nets that were left routed. Run e1, which took the same
+path on f3, had been stopped at 10%, before the region where the markers
+began. ``flow/eco.tcl`` is back to one detailed route a mode, each session
+routing the nets that it changed, as in f3. That version had been clean at
+20% in f3 but has not finished a run either, and the second guess would
+affect it as well.
 
 ``make signoff`` therefore did not finish. The routed database was taken
 through the finish stage alone (fill and GDS, ``FLOW_BUILD=build/pre_eco``),
