@@ -84,10 +84,11 @@ as written. They are listed in the table below.
 
 R11 is checked by ``scripts/check_clocks.tcl`` at each corner against the
 schedule table. On the tree estimate of run c2 every group lies within its
-window at SS and at FF. On the routed database of run f3 only the fifo_write
-group does: the five core_clk groups come 8 to 59 ps early at SS and 10 to
-42 ps at FF, because the joins were chosen on placement estimates, so R11
-stays open (``signoff/pending``, clock_schedule). C4 is held by the
+window at SS and at FF. On the routed database of run f4 the bip, aps and
+fifo_write groups lie within it at both corners. Context, gcc and fifo_read
+come up to 49 ps early at SS, and context and gcc up to 33 ps at FF,
+because the joins were chosen on placement estimates, so R11 stays open
+(``signoff/pending``, clock_schedule). C4 is held by the
 constraints (``constraints/derates.sdc``); sign-off's slack check at SS, TT
 and FF on the routed database (run s1) reports its worst setup and hold
 paths between registers, not through a macro, and its sdc check passes.
