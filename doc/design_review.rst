@@ -90,8 +90,8 @@ come up to 49 ps early at SS, and context and gcc up to 33 ps at FF,
 because the joins were chosen on placement estimates, so R11 stays open
 (``signoff/pending``, clock_schedule). C4 is held by the
 constraints (``constraints/derates.sdc``); sign-off's slack check at SS, TT
-and FF on the routed database (run s1) reports its worst setup and hold
+and FF on the routed database (run s2) reports its worst setup and hold
 paths between registers, not through a macro, and its sdc check passes.
 The gate-level runs of R3 from random and all-ones starts are sign-off's
 gatesim check, which passes on the synthesized and placed netlists (run g1)
-and on the final netlist (run s1).
+and on the final netlists of runs s1 and s2.

@@ -259,7 +259,8 @@ keep-out, in the same order on both, so that each bit runs straight across.
 They are split between M4 at a 0.24 um pitch (634 pins) and M6 at a 0.32 um
 pitch (404 pins), clear of the M6 straps, because 1,038 pins on one layer do
 not fit in the 195 um of edge. The 189 pins of the north edge are M4 bars
-0.432 um deep, because M4 may be at most 0.48 um wide across its direction.
+0.456 um deep, because M4 may be at most 0.48 um wide across its direction
+and no even multiple of its 24 nm minimum width.
 The south edge has no pins.
 
 4.4 Layers

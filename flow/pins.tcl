@@ -131,8 +131,9 @@ foreach input_name $flit_bits position $positions {
 # test pins at the centre, then the register port. Pins are M4 bars across
 # the margin, 0.432 um apart on M5 tracks clear of the M5 straps, so that
 # each is reached from below. A bar across M4's direction may be at most
-# 0.48 um long (M4.W.2), so they are drawn 0.432 um deep.
-set north_length 0.432
+# 0.48 um long (M4.W.2) and no even multiple of the 24 nm minimum width
+# (M4.W.3, which 0.432 um broke in run s2), so they are drawn 0.456 um deep.
+set north_length 0.456
 set north_slots [free_slots 0.012 0.048 9 [expr {$width * 0.1}] [expr {$width * 0.9}] 0.036 \
                      [strap_intervals M5 x 0.05]]
 set centre_bits [port_bits {core_clk msg_clk cfg_clk core_rst_n msg_rst_n cfg_rst_n scan_en scan_mode scan_in scan_out}]

@@ -169,3 +169,34 @@ dealing was made on this placement to separate the two.
 On the final database (routed, with fill): hold buffers 4,033, 294.0 um2,
 3.02% of 9,721.1 um2 of standard-cell area; SLVT 9,590 of 65,382 cells
 (14.67%). Both checks pass.
+
+6. Sign-off (run s2)
+--------------------
+
+``signoff run signoff/ohp_slice.toml -D layout=build/pre_eco/final/ohp_slice
+--out build/signoff/s2 -j 12 --record`` in the clean checkout, at commit
+``353cd32`` (the pending rows of section 3 already in), 2,542 s:
+
+.. code-block:: text
+
+   OPEN  electrical   slew/func/SS: 18 pins over; worst u_delay_pipe.g_stage[3].data[453]$_DFF_P_/D 0.3924 ns (at most 0.32)
+   OPEN  slack        setup/func/SS: -0.082439 ns, 30 of 29523 endpoints miss, by 0.7185 ns in all
+                      hold/func/FF:  -0.038608 ns, 229 of 29487 endpoints miss
+                      hold/shift/FF: -0.038608 ns, 276 of 29501 endpoints miss
+   FAIL  routing      rules/Lef58EolKeepOut/M4: 1, u_msg_port.g_fifo[1].u_store.read_data[49] and read_data[50] at 30.673 237.060 um
+   FAIL  drc          rule/M4.W.3: 85 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (83.78, 265.46) ...
+   PASS  ir           drop/VDD 2.5997 %, drop/VSS 2.6183 % (at most 3)
+   PASS  clocks       slew/func/TT 21.662 ps (at most 60); port skew within at SS, TT and FF
+   SIGNOFF FAIL ohp_slice (not signed off): 23 passed; failed: routing, drc; open: slack, electrical
+
+Every other check passed, or was not applicable: lock (the clean checkout
+stood outside the project's folder, so there was nothing to compare),
+frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults and
+record (16 figures written to ``runs/signoff.csv``). Power was 214.3 mW on
+the workload, wire length 625,775 um, cell area 9,721.1 um2.
+
+The north pins now meet M4.W.2 (43 markers in s1) but break M4.W.3, since
+0.432 um is 18 minimum widths. ``flow/pins.tcl`` draws them 0.456 um deep
+(19 widths) from the next run on. The IR drop of s1 (VSS 3.65% at the
+keep-out's north edge) is gone with the grid's vias on that rail, and the
+clock slew of s1 (32 pins, worst 253.1 ps) with the leaf dealing.

@@ -156,6 +156,16 @@ standard-cell area without tap cells.
      - n/a
      - n/a
      - c3_leaf_dealing.rst
+   * - f4
+     - 3cecf44
+     - detailed route, fill, GDS (ECO stopped)
+     - -82.4
+     - -718.5
+     - -38.6
+     - 0
+     - 1 (router)
+     - 9,721
+     - f4_release.rst
 
 Run f2 (f2_segmented_gates.rst) built the clock tree alone on the RTL with
 segmented delay-stage gates: 104.9 ps of skew and 363.8 ps of insertion.
@@ -163,6 +173,10 @@ segmented delay-stage gates: 104.9 ps of skew and 363.8 ps of insertion.
 Row f3 gives sign-off's figures of run s1 on the routed database with fill
 (extracted parasitics, before any ECO); its DRC column is the router's
 count, since sign-off's drc check had not ended (s1_signoff.rst).
+
+Row f4 gives sign-off's figures of run s2 on the routed database of the
+release run with fill, before any ECO (f4_release.rst). Its DRC column is
+the router's count; sign-off's drc figure is in the record.
 
 Run c3 (c3_leaf_dealing.rst) continued from the placement of f3 with the
 leaf flops of each gated tree dealt out again by nearest centre. It was

@@ -9,46 +9,47 @@ Yosys and OpenROAD Tcl flow in `flow/`.
 
 <img src="runs/routed.png" width="260" alt="Routed ohp_slice, wires on M4 (blue), M5 (green), M6 (orange) and M7 (red): APS and GCC macros in the centre, context and BIP macros along the south edge, keep-out in the south-east corner">
 
-The design is **not signed off**. The whole flow reaches a routed database
-with no router violation and a GDS (run f3), and the whole sign-off ran on
-it in both modes at SS, TT and FF (run s1): timing, clock skew and clock
-slew after routing, data slew, the VSS drop and one DRC rule at the north
-pins are the open items (see State below). The ECO stage that
-would repair them was started on the routed database and stopped unfinished.
+The design is **not signed off**. One `make signoff` from a clean checkout
+(run f4) reached a routed database with one router marker left, and stopped
+in the ECO stage, whose detailed route ran into over a million markers. The
+routed database was given fill and a GDS and signed off in both modes at SS,
+TT and FF (run s2): setup and hold timing and 18 slew pins are the open
+sign-off items, and the clock tree misses its insertion, skew and schedule
+targets after routing (see State below).
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). Runs f3 and s1
-used the frozen RTL of commit `dfecb93`; the bench, coverage and mutant
-figures are from the last commit. Sign-off figures are from run s1 on the
-routed database of f3 with fill, before any ECO.
+Each figure names the run that made it (records in `runs/`). Runs f4 and s2
+used the frozen RTL of commit `dfecb93` and the flow of commit `1820b27`;
+sign-off figures are from run s2 on the routed database of f4 with fill,
+before any ECO. The bench, coverage and mutant figures are s2's as well.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 flit per cycle | 1.000 | bench `workload` (`signoff --only bench`) |
-| Latency | at most 12 cycles, the same for every flit | 8, spread 0 | bench, all twelve runs |
+| Throughput | 1 flit per cycle | 1.000 | s2 bench `workload` |
+| Latency | at most 12 cycles, the same for every flit | 8, spread 0 | s2 bench, all twelve runs |
 | Contexts and macros | 384 to 512 contexts | 512, 19 macros | design |
-| Size | about 50,000 cells | 49,990 synthesized, 62,332 in the final database (macros, taps and fill left out) | f2 synthesis, f3 |
-| Starting utilization | 52% | 51.7% | f2 floorplan |
-| Outline | 1.5 times as tall as wide | 176.688 x 265.680 um (1.504), 46,942 um2 | f2 floorplan |
-| Flit pins | M4 and M6, west in, east out | 634 on M4, 404 on M6 each edge | r6 |
-| Setup, SS | no negative slack | -23.9 ps, 6 endpoints (func) | s1 |
-| Hold, FF | no negative slack | -68.5 ps, 532 endpoints (func); shift alike | s1 |
-| Insertion delay, skew (routed) | 350 ps, 80 ps | 341.6 ps, 105.0 ps at SS; 265.7 ps, 92.7 ps at FF (skew missed) | f3, `make check-clocks` |
-| Scheduled latency (routed) | within 15 ps at SS and FF | fifo_write within; the five core_clk groups 8 to 59 ps early at SS | f3 |
-| Hold buffers | under 10% of cell area | 4,186, 3.22% (305.2 um2) | f3 final database |
-| SLVT share | at most 32% of cells | 10.61% | f3 final database |
-| Detailed routing | no violation | 0 after five passes | f3 |
-| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | `signoff --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | `signoff --only mutants` |
-| Scan shift | every chain | 16 chains pass on the final netlist | f3, `scripts/scan_shift_sim` |
+| Size | about 50,000 cells | 49,990 synthesized, 65,382 in the final database (macros, taps and fill left out) | f4 |
+| Starting utilization | 52% | 51.7% | f4 floorplan |
+| Outline | 1.5 times as tall as wide | 176.688 x 265.680 um (1.504), 46,942 um2 | f4 floorplan |
+| Flit pins | M4 and M6, west in, east out | 634 on M4, 404 on M6 each edge | f4 |
+| Setup, SS | no negative slack | -82.4 ps, 30 endpoints (func) | s2 |
+| Hold, FF | no negative slack | -38.6 ps, 229 endpoints (func), 276 (shift) | s2 |
+| Insertion delay, skew (routed) | 350 ps, 80 ps | 385.7 ps, 112.0 ps at SS; 279.5 ps, 84.1 ps at FF (both missed) | f4, `scripts/check_clocks.tcl` |
+| Scheduled latency (routed) | within 15 ps at SS and FF | bip, aps, fifo_write within; context, gcc and fifo_read up to 49 ps early at SS | f4 |
+| Hold buffers | under 10% of cell area | 4,033, 3.02% (294.0 um2) | f4 final database |
+| SLVT share | at most 32% of cells | 14.67% | f4 final database |
+| Detailed routing | no violation | 1 end-of-line marker on M4 at a FIFO macro's pins | f4 |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | s2 |
+| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 90.0% | s2 |
+| Scan shift | every chain | 16 chains pass on the final netlist | f4, `scripts/scan_shift_sim` |
 | Four-state reset | no unknown control output | passes on the synthesized netlist | `scripts/xprop_sim` |
-| Equivalence, structure, crossings, LVS | pass | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | s1 |
-| Routing, gate-level runs on the final netlist | pass | pass | s1 |
-| DRC | clean | 43 markers of M4.W.2 at the north-edge pins (98 of 486 windows) | s1 |
-| Clock slew | 60 ps | 253.1 ps worst, 32 pins over at TT | s1 |
-| Slew | Liberty and SDC limits | 120 pins over at SS (func and shift) | s1 |
-| Static IR drop | 3% per rail | VDD within; VSS 3.65% (25.5 mV) | s1, feed points every 20 um on the M7 straps |
+| Equivalence, structure, crossings, LVS | pass | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | s2 |
+| Routing, gate-level runs on the final netlist | pass | gate-level runs pass; routing has 1 end-of-line marker on M4 at a FIFO macro's pins | s2 |
+| DRC | clean | 85 markers of M4.W.3 at the north-edge pins (98 of 486 windows) | s2 |
+| Clock slew | 60 ps | 21.7 ps worst at TT, none over | s2 |
+| Slew | Liberty and SDC limits | 18 pins over at SS (func and shift), worst 392.4 ps against 320 ps | s2 |
+| Static IR drop | 3% per rail | VDD 2.60%, VSS 2.62% | s2, feed points every 20 um on the M7 straps |
 
 ## Layout of the repository
 
@@ -88,47 +89,44 @@ only with a reason from a report, a review or a failing test.
 Closed: specification, review table, reference model, RTL, testbench (twelve
 runs, all passing at 512 and 384 contexts), coverage and mutants in CI,
 placement on the designed floorplan at 1.0 GHz, scan chains cut again by
-clock leaf after the tree, hold repair in both modes, detailed routing with
-no violation, fill and GDS, and these sign-off checks on the routed
-database (run s1): bench, coverage, design, size, structure, crossings,
-equivalence, placement, grid, macros, LVS, parasitics, corners, power,
-mutants, goals,
-routing (no marker, open or short), gatesim on the final netlist, rtl, sdc,
-constrained and exceptions.
-The own checks on the final database pass for hold-buffer area (3.22%), SLVT
-share (10.61%), the scan shift of all sixteen chains and the four-state
-reset run.
+clock leaf after the tree, hold repair in both modes before routing, fill
+and GDS, and these sign-off checks on the routed database of f4 (run s2):
+design, bench, size, structure, coverage, crossings, equivalence,
+placement, LVS, grid, parasitics, corners, power (214.3 mW on the
+workload), macros, gatesim on the final netlist, mutants, IR drop, rtl,
+clocks (clock slew and port skew), exceptions, constrained, sdc and goals.
+The own checks on the final database pass for hold-buffer area (3.02%),
+SLVT share (14.67%), the scan shift of all sixteen chains and the
+four-state reset run.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Timing on the routed database before any ECO: setup -23.9 ps at SS
-  (6 endpoints), hold -68.5 ps at FF (532 endpoints), and 120 pins over the
-  slew limit at SS. The ECO stage (func, then shift) repairs them on
-  extracted parasitics; its first run added 1,627 hold buffers but its
-  detailed route walked the whole die and was stopped for time.
-- The core_clk tree after routing: 105.0 ps of skew at SS against 80 ps, and
-  the scheduled macro groups 8 to 59 ps early, because the branch balance
-  and the macro joins worked on placement estimates. Insertion delay is
-  within its limit (341.6 ps).
-- Static IR drop on VSS: 3.65% against 3%, at the keep-out's north edge.
-- Clock slew: 32 clock pins over the 60 ps limit at TT (worst 253.1 ps),
-  on a few routed leaf nets of the delay stages that reach their flops
-  through long wires; the same nets give the routed skew.
-- DRC: 43 markers of M4.W.2 on the north-edge pins, which are drawn 0.5 um
-  deep against a 0.48 um limit (the deck sampled 98 of 486 windows).
-- Record: `runs/signoff.csv` needs a whole run with `--record`, not made yet.
+- Timing on the routed database before any ECO: setup -82.4 ps at SS
+  (30 endpoints; the clear sweep's enable fanning out to the APS macros'
+  write data, and a balance chain fed by a long tree wire), hold -38.6 ps at
+  FF (229 endpoints in func, 276 in shift), and 18 pins over the slew limit
+  at SS. The ECO stage that repairs them ran its repair (1,266 hold buffers,
+  12 slew buffers) but its detailed route ran into over a million markers
+  and was stopped; the cause was not found, and the stage is back to one
+  detailed route a mode, which has not finished a run either.
+- The core_clk tree after routing: insertion 385.7 ps at SS (134 sinks over
+  350 ps) and skew 112.0 ps at SS and 84.1 ps at FF against 80 ps. On the
+  placement of f4 the tree builder left the ungated leaves late, and the
+  branch balance and the macro joins work on placement estimates. The
+  context, gcc and fifo_read groups are up to 49 ps early at SS.
+- DRC: 85 markers of M4.W.3 on the north-edge pins, drawn 0.432 um deep,
+  an even multiple of M4's 24 nm minimum width. `flow/pins.tcl` now draws
+  them 0.456 um deep; that has not been through the deck.
+- Routing: one end-of-line marker on M4 between two read-data nets at a
+  FIFO macro's pins, which the router left after its last pass.
 
-Run s1 ended SIGNOFF FAIL only because twelve checks that passed still had
-old pending rows; with the present `signoff/pending` the open items above
-are the whole list. Its figures: 49,971 synthesized cells (sign-off's
-count), 9,483.2 um2 of cell area, 629,270 um of wire, 210.8 mW on the
-workload.
+Run s2 ended SIGNOFF FAIL because the drc and routing misses had no pending
+row when it started; the rows were added after it. With the present
+`signoff/pending` the open items above are the whole list. The lock check
+was not applicable in that run, because the clean checkout stood outside
+the project's folder.
 
-The hand-off views (GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF,
-SDC of both modes) were written by `flow/views.tcl` from the same final
-database, one corner a session, and are not committed.
-
-The sign-off and own-check figures above were made stage by stage in one
-build folder with the committed scripts (runs f3 and s1), not by one
-`make signoff` from a clean checkout; the tree stage's database is run c2's,
-built by the same script before comments were edited.
+Run f4 was one `make signoff FLOW_THREADS=14` from a clean checkout
+(`runs/f4_release.rst`). It reached the routed database and stopped in the
+ECO stage; the finish stage was then run by hand on the routed database and
+sign-off on its result. The hand-off views were not written from it.
