@@ -12,10 +12,11 @@ Yosys and OpenROAD Tcl flow in `flow/`.
 The design is **not signed off**. One `make signoff` from a clean checkout
 (run f4) reached a routed database with one router marker left, and stopped
 in the ECO stage, whose detailed route ran into over a million markers. The
-routed database was given fill and a GDS and signed off in both modes at SS,
-TT and FF (run s2): setup and hold timing and 18 slew pins are the open
-sign-off items, and the clock tree misses its insertion, skew and schedule
-targets after routing (see State below).
+routed database was given fill and a GDS and went through the whole
+sign-off in both modes at SS, TT and FF (run s2). Setup and hold timing, 18
+slew pins, 85 DRC markers at the north pins and one routing marker are the
+open sign-off items, and the clock tree misses its insertion, skew and
+schedule targets after routing (see State below).
 
 ## Targets and results
 
