@@ -4,7 +4,18 @@
 
 # The stage runs once a mode: eco.tcl in func on the routed database, then
 # eco_shift.tcl (which sets eco_mode) in shift on the result, since one
-# session holds one mode's constraints.
+# session holds one mode's constraints. The func session repairs, legalizes
+# and updates the guides of the nets that it changed; the shift session
+# does the same and then routes the whole level again on the guides, once
+# for both modes.
+#
+# Why the whole level: on the routed databases of runs f3 and f4, detailed
+# routing with only the changed nets' wires removed took every net through
+# track assignment and its first pass again, with the old wires of the
+# unchanged nets still in place, and reported 694,491 markers at 30% of the
+# first pass against 3,853 in the stage's own first route (runs/f4_release.rst).
+# Removing every signal wire and keeping the guides is the same work as the
+# first route, without the old wires in the way.
 
 source flow/open.tcl
 if {![info exists eco_mode]} { set eco_mode func }
@@ -65,8 +76,41 @@ set worst [corner_slack routed]
 # Slew, capacitance and fanout are repaired in func; shift judges hold only.
 set electrical [expr {$eco_mode eq "func" ? [electrical_violations] : 0}]
 puts "electrical violations $electrical"
+# Signal nets with two or more pins and no wire: nets that the func session
+# changed, left for the shift session's route.
+proc unrouted_nets {block} {
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { incr count }
+    }
+    return $count
+}
+
+# Every signal wire is removed and the level is routed again on its guides.
+proc route_level {block report_dir} {
+    set removed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+    }
+    puts "signal wires removed $removed, routing again on the guides"
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    detailed_route -droute_end_iter 64 \
+        -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+    connect_supplies
+}
+
 if {$worst >= 0 && $electrical == 0} {
     puts "nothing to repair"
+    if {$eco_mode eq "shift" && [unrouted_nets $block] > 0} {
+        puts "unrouted nets [unrouted_nets $block] from the func session"
+        route_level $block $report_dir
+    }
     stage_end $eco_output
     exit
 }
@@ -141,11 +185,11 @@ foreach net [$block getNets] {
         incr reroute
     }
 }
-puts "nets rerouted $reroute, cells added or resized [llength $changed_cells]"
+puts "nets unrouted $reroute, cells added or resized [llength $changed_cells]"
 global_route -end_incremental
 connect_supplies
 
-detailed_route -droute_end_iter 64 \
-    -output_drc $report_dir/eco_${eco_mode}_drc.rpt -verbose 1
-connect_supplies
+if {$eco_mode eq "shift"} {
+    route_level $block $report_dir
+}
 stage_end $eco_output
