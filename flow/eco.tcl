@@ -135,15 +135,20 @@ foreach net [$block getNets] {
     dict set before_nets [$net getName] [net_pins $net]
 }
 
+# Margins: the shift session routes every net again, which moves each
+# path's slack by a few picoseconds, so the repair aims above zero. On the
+# routed database of run f4 (trial e3), a setup margin of 15 ps cost 24
+# resized cells (a margin of 5 ps, 26) and a hold margin of 10 ps cost 3,441
+# hold buffers (5 ps, 1,266), about 1% of cell area.
 global_route -start_incremental
 set_dont_use $repair_dont_use
 if {$eco_mode eq "func"} {
     repair_design
-    repair_timing -setup -setup_margin 5 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+    repair_timing -setup -setup_margin 15 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 }
 set before_hold [dict create]
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 foreach inst [$block getInsts] {
     if {[dict exists $before_hold [$inst getName]]} continue
     if {[string match BUF* [[$inst getMaster] getName]]} { $inst rename hold_${eco_mode}_[$inst getName] }
