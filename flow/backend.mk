@@ -57,8 +57,9 @@ views: $(foreach corner,$(VIEW_CORNERS),$(B)/views/ohp_slice_$(corner).lib) $(B)
 # Checks
 # ============================================================================
 
-# Clock latency against the schedule, one corner a session
-CLOCK_DB ?= $(B)/routed.odb
+# Clock latency against the schedule, one corner a session, and the cell
+# checks, on the final database (the ECO stage routes the clock nets again)
+CLOCK_DB ?= $(B)/final/ohp_slice.odb
 check-clocks: $(CLOCK_DB)
 	CHECK_DB=$(CLOCK_DB) CHECK_CORNER=slow $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(B)/logs/check_clocks_SS.log | grep -v '^\[INFO'
 	CHECK_DB=$(CLOCK_DB) CHECK_CORNER=fast $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(B)/logs/check_clocks_FF.log | grep -v '^\[INFO'
