@@ -166,6 +166,43 @@ standard-cell area without tap cells.
      - 1 (router)
      - 9,721
      - f4_release.rst
+   * - e2
+     - 3cecf44
+     - ECO route from f4, stopped at 30% of pass 1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,942 (30% of pass 1)
+     - n/a
+     - e2_eco_route.rst
+   * - e3
+     - 3cecf44
+     - ECO repair from f4 (estimate)
+     - +15.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - e2_eco_route.rst
+   * - f5
+     - 3cecf44
+     - ECO route, pass 2 (machine shut down)
+     - +0.5
+     - n/a
+     - -43.9
+     - 0
+     - 0 (router, before the ECO)
+     - n/a
+     - f5_release.rst
+
+Row f5 gives the extracted routed database before the ECO stage, as the
+ECO's func session reported it; the run was lost with its machine during
+the ECO route (f5_release.rst). Row e3 gives the ECO repair's own estimate
+of setup after its repair on f4's routed database. Run k1
+(k1_clock_estimate.rst) compared f4's placement estimate of the core_clk
+tree with its routed tree; it has no layout figures of its own.
 
 Run f2 (f2_segmented_gates.rst) built the clock tree alone on the RTL with
 segmented delay-stage gates: 104.9 ps of skew and 363.8 ps of insertion.
