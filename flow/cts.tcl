@@ -55,6 +55,11 @@ foreach inst [$block getInsts] {
 }
 
 # SLVT buffers keep the insertion delay of the 14,000 flops under 350 ps.
+# The f buffers are the fast ones: at SS, with 30 ps in and 20 fF out,
+# BUFx12f takes 24.7 ps and BUFx12 32.2 ps. With them the tree builder hangs
+# 20 flops on a leaf instead of 10, and its longest leaf wires (up to 145 um
+# on run f6's placement) bring up to 237 ps of slew to a leaf buffer at SS,
+# against 147 ps with BUFx4, x8 and x12.
 # Repeaters every 50 um on the long wires of the upper levels take some
 # 15 ps off the latest sinks.
 # The tree builder takes the 79 clock gates for macros, each with its gated
@@ -64,7 +69,7 @@ foreach inst [$block getInsts] {
 # after the tree and the branches balanced below. Its dummy loads (BUFx12
 # hung on leaf nets to even them out) stay: without them the spread after
 # the balance was 66.5 ps, with them 56.6 ps (runs c1 and c2).
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
     -sink_clustering_enable -distance_between_buffers 50 -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
@@ -324,9 +329,25 @@ proc mean_latency {pins} {
 # the latest gated one at 338 ps, while other gated registers came at
 # 259 ps. All of them are taken out, and the branch balance below adds delay
 # only where a branch is early.
+# One whose net spans over 100 um stays. Taken out, its loads join the net
+# above it: in run f6 one drove eight leaves of the gate tree over 213 um,
+# and without it the leaf that feeds the merge pipeline's segment 0 gate
+# came 37 ps later and that gate's latest flops 51 ps later (315.6 to
+# 366.7 ps).
+set kept_delay {}
+foreach buffer [$block getInsts] {
+    if {![string match delaybuf_* [$buffer getName]]} continue
+    set points [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] { iterm_xy $iterm }]
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span > 100.0} { lappend kept_delay [$buffer getName] }
+}
 set removed_delay 0
 foreach buffer [$block getInsts] {
     if {![string match delaybuf_* [$buffer getName]]} continue
+    if {[$buffer getName] in $kept_delay} continue
     set input_net [[$buffer findITerm A] getNet]
     set output_net [[$buffer findITerm Y] getNet]
     set loads {}
@@ -340,7 +361,7 @@ foreach buffer [$block getInsts] {
     incr removed_delay
 }
 estimate_parasitics -placement
-puts "tree builder's delay buffers removed: $removed_delay"
+puts "tree builder's delay buffers removed: $removed_delay, kept: $kept_delay"
 
 # A delay buffer (BUFx2, SLVT) and its short wire add about 16.5 ps at SS.
 set step 16.5
@@ -428,10 +449,14 @@ proc add_delay {branch_var} {
 }
 # Rounds: later rounds use the step that the buffers have shown.
 for {set round 1} {$round <= 5} {incr round} {
+    # Every branch is read before the round's first buffer goes in. An edited
+    # net has no parasitic estimate until the next estimate_parasitics, so a
+    # branch read after its neighbours' chains came out up to 54 ps early
+    # (12 ps on average in run f6) and got up to three buffers too many.
+    set errors [lmap branch $branches { expr {$target - [mean_latency [dict get $branch sinks]]} }]
     set changed 0
     set updated {}
-    foreach branch $branches {
-        set error [expr {$target - [mean_latency [dict get $branch sinks]]}]
+    foreach branch $branches error $errors {
         if {$error > 0.6 * $step} {
             set count [expr {max(1, int(floor($error / $step + 0.4)))}]
             for {set k 0} {$k < $count} {incr k} { add_delay branch }
