@@ -144,7 +144,34 @@ cut again) was run on t3's tree as well, two threads:
      - +2.7
 
 The narrower tree costs 1,341 more hold buffers (97.8 um2 more) and 8.7 ps
-of setup on the estimate. The stages after it were not run on t3.
+of setup on the estimate.
+
+The shift hold repair and the global route stage were run on t3 too (two
+threads; guides' parasitics at global route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - f6
+     - t3
+   * - shift hold buffers
+     - 1,414
+     - 1,066
+   * - global route usage, overflow
+     - 22.24%, 0
+     - 21.93%, 0
+   * - setup at SS before the repair there (ps)
+     - -123.8
+     - -242.0
+   * - setup at SS after it (ps)
+     - -18.1
+     - -12.5
+   * - hold at FF after it (ps)
+     - -41.5
+     - -14.7
+
+Detailed routing and the ECO were not run on t3.
 
 4. Not checked
 --------------
