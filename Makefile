@@ -154,7 +154,7 @@ bench-384:
 signoff: final views
 	status=0; \
 	$(SIGNOFF) -j $(FLOW_THREADS) --record || status=1; \
-	$(MAKE) backend-checks || status=1; \
+	$(MAKE) -k backend-checks || status=1; \
 	$(MAKE) bench-384 || status=1; \
 	exit $$status
 
