@@ -196,6 +196,32 @@ standard-cell area without tap cells.
      - 0 (router, before the ECO)
      - n/a
      - f5_release.rst
+   * - k2
+     - 3cecf44
+     - global route (clock stage of 4f4cb66)
+     - -12.5
+     - -23.1
+     - -14.7
+     - 0
+     - n/a
+     - n/a
+     - k2_clock_balance.rst
+   * - f6
+     - 3cecf44
+     - ECO, route again, fill, GDS, views
+     - +4.9
+     - 0
+     - +3.7
+     - 0
+     - 0 (router and sign-off)
+     - 10,243
+     - f6_release.rst
+
+Row f6 gives sign-off's figures of run s3 on its final database, after the
+ECO (f6_release.rst); its area is the standard-cell area of the final
+database as the hold-buffer check counts it. Row k2 gives the guides'
+figures after the repair at global route, with the clock stage changed
+(k2_clock_balance.rst).
 
 Row f5 gives the extracted routed database before the ECO stage, as the
 ECO's func session reported it; the run was lost with its machine during

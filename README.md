@@ -10,47 +10,49 @@ Yosys and OpenROAD Tcl flow in `flow/`.
 <img src="runs/routed.png" width="260" alt="Routed ohp_slice, wires on M4 (blue), M5 (green), M6 (orange) and M7 (red): APS and GCC macros in the centre, context and BIP macros along the south edge, keep-out in the south-east corner">
 
 The design is **not signed off**. One `make signoff` from a clean checkout
-(run f4) reached a routed database with one router marker left, and stopped
-in the ECO stage, whose detailed route ran into over a million markers. The
-routed database was given fill and a GDS and went through the whole
-sign-off in both modes at SS, TT and FF (run s2). Setup and hold timing, 18
-slew pins, 85 DRC markers at the north pins and one routing marker are the
-open sign-off items, and the clock tree misses its insertion, skew and
-schedule targets after routing (see State below).
+(run f6) built the level to GDS with an ECO stage that repaired the
+extracted routed database and routed the whole level again with no marker.
+Sign-off in both modes at SS, TT and FF (run s3) passed setup, hold, DRC,
+routing, IR drop and most other checks of the command. It found five pins
+over the slew limit at SS, and two core_clk registers that the clock tree
+leaves apart from the rest: one misses the port skew limit and the other the
+clock slew limit. The own clock checks fail as well: the core_clk tree misses
+its insertion, skew and schedule targets after routing (see State below).
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). Runs f4 and s2
-used the frozen RTL of commit `dfecb93` and the flow of commit `1820b27`;
-sign-off figures are from run s2 on the routed database of f4 with fill,
-before any ECO. The bench, coverage and mutant figures are s2's as well.
+Each figure names the run that made it (records in `runs/`). Runs f6 and s3
+used the frozen RTL of commit `dfecb93` and the flow of commit `ff1cfe0`;
+sign-off figures are s3's on the final database of f6. The clock stage
+changed after f6 (run k2, commit `4f4cb66`), and that change has not been
+routed yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 flit per cycle | 1.000 | s2 bench `workload` |
-| Latency | at most 12 cycles, the same for every flit | 8, spread 0 | s2 bench, all twelve runs |
+| Throughput | 1 flit per cycle | 1.000 | s3 bench `workload` |
+| Latency | at most 12 cycles, the same for every flit | 8, spread 0 | s3 bench, all twelve runs |
 | Contexts and macros | 384 to 512 contexts | 512, 19 macros | design |
-| Size | about 50,000 cells | 49,990 synthesized, 65,382 in the final database (macros, taps and fill left out) | f4 |
-| Starting utilization | 52% | 51.7% | f4 floorplan |
-| Outline | 1.5 times as tall as wide | 176.688 x 265.680 um (1.504), 46,942 um2 | f4 floorplan |
-| Flit pins | M4 and M6, west in, east out | 634 on M4, 404 on M6 each edge | f4 |
-| Setup, SS | no negative slack | -82.4 ps, 30 endpoints (func) | s2 |
-| Hold, FF | no negative slack | -38.6 ps, 229 endpoints (func), 276 (shift) | s2 |
-| Insertion delay, skew (routed) | 350 ps, 80 ps | 385.7 ps, 112.0 ps at SS; 279.5 ps, 84.1 ps at FF (both missed) | f4, `scripts/check_clocks.tcl` |
-| Scheduled latency (routed) | within 15 ps at SS and FF | bip, aps, fifo_write within; context, gcc and fifo_read up to 49 ps early at SS | f4 |
-| Hold buffers | under 10% of cell area | 4,033, 3.02% (294.0 um2) | f4 final database |
-| SLVT share | at most 32% of cells | 14.67% | f4 final database |
-| Detailed routing | no violation | 1 end-of-line marker on M4 at a FIFO macro's pins | f4 |
-| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | s2 |
-| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 90.0% | s2 |
-| Scan shift | every chain | 16 chains pass on the final netlist | f4, `scripts/scan_shift_sim` |
-| Four-state reset | no unknown control output | passes on the synthesized netlist | `scripts/xprop_sim` |
-| Equivalence, structure, crossings, LVS | pass | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | s2 |
-| Routing, gate-level runs on the final netlist | pass | gate-level runs pass; routing has 1 end-of-line marker on M4 at a FIFO macro's pins | s2 |
-| DRC | clean | 85 markers of M4.W.3 at the north-edge pins (98 of 486 windows) | s2 |
-| Clock slew | 60 ps | 21.7 ps worst at TT, none over | s2 |
-| Slew | Liberty and SDC limits | 18 pins over at SS (func and shift), worst 392.4 ps against 320 ps | s2 |
-| Static IR drop | 3% per rail | VDD 2.60%, VSS 2.62% | s2, feed points every 20 um on the M7 straps |
+| Size | about 50,000 cells | 49,990 synthesized, 72,481 in the final database (macros, taps and fill left out) | f6 |
+| Starting utilization | 52% | 51.7% | f6 floorplan |
+| Outline | 1.5 times as tall as wide | 176.688 x 265.680 um (1.504), 46,942 um2 | f6 floorplan |
+| Flit pins | M4 and M6, west in, east out | 634 on M4, 404 on M6 each edge | f6 |
+| Setup, SS | no negative slack | +4.9 ps (func); +4,327 ps (shift); TT +248.5 ps | s3 |
+| Hold, FF | no negative slack | +3.7 ps (func and shift); SS +12.0 ps, TT +12.8 ps | s3 |
+| Insertion delay, skew (routed) | 350 ps, 80 ps | 367.9 ps (62 sinks over), 131.2 ps at SS; 264.0 ps, 94.0 ps at FF (both missed) | f6, `scripts/check_clocks.tcl` |
+| Scheduled latency (routed) | within 15 ps at SS and FF | fifo_read and fifo_write within; context, bip, aps and gcc up to 54 ps early at SS | f6 |
+| Hold buffers | under 10% of cell area | 9,707, 6.91% (707.6 um2) | f6 final database |
+| SLVT share | at most 32% of cells | 15.22% | f6 final database |
+| Detailed routing | no violation | none (router and sign-off) | f6, s3 |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | s3 |
+| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 90.0% | s3 |
+| Scan shift | every chain | 16 chains pass on the final netlist | f6, `scripts/scan_shift_sim` |
+| Four-state reset | no unknown control output | passes on the synthesized netlist | f6, `scripts/xprop_sim` |
+| Equivalence, structure, crossings, LVS | pass | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | s3 |
+| Gate-level runs on the final netlist | pass | pass | s3 |
+| DRC | clean | no judged marker on 98 of 486 windows (41,858 markers in 15 rules that stock blocks break too are not judged) | s3 |
+| Clock slew | 60 ps | 135.1 ps at one register's clock pin at TT (missed); port skew on core_clk 72.0 ps at SS against 50 ps (missed) | s3 |
+| Slew | Liberty and SDC limits | 5 pins over at SS (func and shift), worst 347.9 ps against 320 ps | s3 |
+| Static IR drop | 3% per rail | VDD 2.60%, VSS 2.62% | s3, feed points every 20 um on the M7 straps |
 
 ## Layout of the repository
 
@@ -90,44 +92,47 @@ only with a reason from a report, a review or a failing test.
 Closed: specification, review table, reference model, RTL, testbench (twelve
 runs, all passing at 512 and 384 contexts), coverage and mutants in CI,
 placement on the designed floorplan at 1.0 GHz, scan chains cut again by
-clock leaf after the tree, hold repair in both modes before routing, fill
-and GDS, and these sign-off checks on the routed database of f4 (run s2):
-design, bench, size, structure, coverage, crossings, equivalence,
-placement, LVS, grid, parasitics, corners, power (214.3 mW on the
-workload), macros, gatesim on the final netlist, mutants, IR drop, rtl,
-clocks (clock slew and port skew), exceptions, constrained, sdc and goals.
-The own checks on the final database pass for hold-buffer area (3.02%),
-SLVT share (14.67%), the scan shift of all sixteen chains and the
-four-state reset run.
+clock leaf after the tree, hold repair in both modes, an ECO stage on the
+extracted routed database that routes the whole level again, fill, GDS and
+the hand-off views (GDS, LEF, Liberty at SS, TT and FF written one session a
+corner, netlist, SPEF, SDC of both modes). On the final database of f6,
+run s3 passed setup and hold at every corner in both modes, DRC, routing,
+IR drop, design, bench, size, structure, coverage, crossings, equivalence,
+placement, LVS, grid, parasitics, corners, power, macros, gatesim on the
+final netlist, mutants, rtl, sdc, constrained, exceptions and goals
+(`runs/f6_release.rst`). The own checks on the final database pass
+for hold-buffer area (6.91%), SLVT share (15.22%), the scan shift of all
+sixteen chains and the four-state reset run.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Timing on the routed database before any ECO: setup -82.4 ps at SS
-  (30 endpoints; the clear sweep's enable fanning out to the APS macros'
-  write data, and a balance chain fed by a long tree wire), hold -38.6 ps at
-  FF (229 endpoints in func, 276 in shift), and 18 pins over the slew limit
-  at SS. The ECO stage that repairs them ran its repair (1,266 hold buffers,
-  12 slew buffers) but its detailed route ran into over a million markers
-  and was stopped; the cause was not found, and the stage is back to one
-  detailed route a mode, which has not finished a run either.
-- The core_clk tree after routing: insertion 385.7 ps at SS (134 sinks over
-  350 ps) and skew 112.0 ps at SS and 84.1 ps at FF against 80 ps. On the
-  placement of f4 the tree builder left the ungated leaves late, and the
-  branch balance and the macro joins work on placement estimates. The
-  context, gcc and fifo_read groups are up to 49 ps early at SS.
-- DRC: 85 markers of M4.W.3 on the north-edge pins, drawn 0.432 um deep,
-  an even multiple of M4's 24 nm minimum width. `flow/pins.tcl` now draws
-  them 0.456 um deep; that has not been through the deck.
-- Routing: one end-of-line marker on M4 between two read-data nets at a
-  FIFO macro's pins, which the router left after its last pass.
+- Slew: five pins over the 320 ps limit at SS (worst 347.9 ps). The ECO
+  repaired slew before its route, and the route that followed changed the
+  wires.
+- Clocks (sign-off): port skew on core_clk 72.0 ps at SS and 55.4 ps at TT
+  against 50 ps at `flit_out_valid`, and 135.1 ps of clock slew at TT
+  against 60 ps at one gcc framer register. Both registers hang on tree
+  nets that also drive leaf buffers, which no balance chain reaches
+  (run k2).
+- The core_clk tree after routing: insertion 367.9 ps at SS (62 sinks over
+  350 ps) and skew 131.2 ps at SS and 94.0 ps at FF against 80 ps; context,
+  bip, aps and gcc come up to 54 ps early. Run k2 traced the late sinks to
+  the branch balance, which read latencies on nets whose parasitics it had
+  just dropped and gave 1,140 branches one to three buffers too many, and to
+  the removal of a tree-builder delay buffer with a 213 um net; two
+  registers are out of reach of any balance chain. With the fix of k2 the
+  tree's estimate on f6's placement is 278.3 to 335.2 ps with every group in
+  its window, and global route ends at -12.5 ps setup and -14.7 ps hold
+  before the ECO, but that tree has not been routed.
 
-Run s2 ended SIGNOFF FAIL because the drc and routing misses had no pending
-row when it started; the rows were added after it. With the present
-`signoff/pending` the open items above are the whole list. The lock check
-was not applicable in that run, because the clean checkout stood outside
-the project's folder.
+Run s3 ended SIGNOFF FAIL. `signoff/pending` still held the rows of run f4
+when it started, so the slack, drc and routing rows had nothing left failing
+under them (the command fails a stale row), and the clock misses had no
+row. The rows were replaced after it, and run s3b took slack, electrical,
+clocks, routing and drc again on the same database: slack, drc and routing
+passed, clocks and electrical stood open under their rows, and no row was
+stale. The open items above are the whole list.
 
-Run f4 was one `make signoff FLOW_THREADS=14` from a clean checkout
-(`runs/f4_release.rst`). It reached the routed database and stopped in the
-ECO stage; the finish stage was then run by hand on the routed database and
-sign-off on its result. The hand-off views were not written from it.
+Run f6 was one `make signoff FLOW_THREADS=13` from a clean checkout
+(`runs/f6_release.rst`). Sign-off took 35 minutes of it, the two
+detailed routes about three hours.
