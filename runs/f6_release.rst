@@ -116,10 +116,10 @@ corner's timing model in a session of its own. Its worst slacks, in func:
      - +347.8
      - +3.7
 
-The same extraction of the ECO-routed database in mode shift gave +9.2 ps
-of hold at FF, and in func at SS five pins over the slew limit (no
-capacitance miss). These are the flow's own figures; sign-off's follow in
-section 6.
+A scratch session (not committed) with the same extraction of the
+ECO-routed database gave +9.2 ps of hold at FF in mode shift, and five pins
+over the slew limit at SS in func (no capacitance miss). These are the
+flow's own figures. Sign-off's follow in section 6.
 
 5. Own checks
 -------------
