@@ -319,6 +319,20 @@ among that tree's leaf buffers by nearest centre, with at most a quarter
 over the mean on each leaf, and each leaf buffer is moved to the centre of
 its flops. The number of buffers on each clock path stays as built.
 
+The balance above works on an estimate, and the routed tree departs from it
+by whole gated trees. Once the level is routed for the last time, the tree
+is balanced again on the extracted wires without touching a wire or moving
+a cell: a clock buffer or clock gate whose registers all come early takes
+its slower twin of another threshold voltage (SLVT to LVT, LVT to RVT),
+largest subtree first, as long as no register comes later than the latest
+one, no clock pin that it drives has more than 60 ps of slew at SS, and
+every macro join below it stays within 10 ps of its intended latency at SS.
+The last timing misses are then mended the same way: a setup miss at SS
+takes faster twins on its data path, a hold miss at FF slower ones, each
+kept only if the swapped cell still meets the other check with a margin.
+A threshold-voltage twin differs from its cell only in the implant layer,
+so these swaps need no routing.
+
 7 Test
 ======
 

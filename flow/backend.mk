@@ -20,11 +20,14 @@ $(eval $(call stage,global_route,global_route.odb,$(B)/shift_hold.odb,$(SDC)))
 $(eval $(call stage,detail_route,routed.odb,$(B)/global_route.odb))
 $(eval $(call stage,eco,eco.odb,$(B)/routed.odb,$(SDC)))
 $(eval $(call stage,eco_shift,eco_shift.odb,$(B)/eco.odb,flow/eco.tcl $(SDC)))
-$(eval $(call stage,finish,final/ohp_slice.odb,$(B)/eco_shift.odb))
+$(eval $(call stage,eco_clock,eco_clock.odb,$(B)/eco_shift.odb,flow/clock_schedule.tcl $(SDC)))
+$(eval $(call stage,eco_vt,eco_vt.odb,$(B)/eco_clock.odb,$(SDC)))
+$(eval $(call stage,eco_vt_shift,eco_vt_shift.odb,$(B)/eco_vt.odb,flow/eco_vt.tcl $(SDC)))
+$(eval $(call stage,finish,final/ohp_slice.odb,$(B)/eco_vt_shift.odb))
 
 cts: $(B)/post_cts.odb
 route: $(B)/routed.odb
-eco: $(B)/eco_shift.odb
+eco: $(B)/eco_vt_shift.odb
 final: $(B)/final/ohp_slice.odb
 
 # Routed layout picture, wires on M2 to M7
