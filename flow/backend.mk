@@ -20,7 +20,13 @@ $(eval $(call stage,global_route,global_route.odb,$(B)/shift_hold.odb,$(SDC)))
 $(eval $(call stage,detail_route,routed.odb,$(B)/global_route.odb))
 $(eval $(call stage,eco,eco.odb,$(B)/routed.odb,$(SDC)))
 $(eval $(call stage,eco_shift,eco_shift.odb,$(B)/eco.odb,flow/eco.tcl $(SDC)))
-$(eval $(call stage,eco_clock,eco_clock.odb,$(B)/eco_shift.odb,flow/clock_schedule.tcl $(SDC)))
+# Parasitics of the last route, read by the swap stages below
+$(B)/eco_vt.spef: $(B)/eco_shift.odb flow/extract.tcl $(FLOW_TCL)
+	@mkdir -p $(B)/logs
+	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(B)/logs/extract.log | { grep -E '^(==|\[(WARNING|ERROR)|Error)' || true; }
+	test -s $@
+
+$(eval $(call stage,eco_clock,eco_clock.odb,$(B)/eco_vt.spef,$(B)/eco_shift.odb flow/clock_schedule.tcl $(SDC)))
 $(eval $(call stage,eco_vt,eco_vt.odb,$(B)/eco_clock.odb,$(SDC)))
 $(eval $(call stage,eco_vt_shift,eco_vt_shift.odb,$(B)/eco_vt.odb,flow/eco_vt.tcl $(SDC)))
 $(eval $(call stage,finish,final/ohp_slice.odb,$(B)/eco_vt_shift.odb))

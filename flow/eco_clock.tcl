@@ -38,11 +38,8 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_wire_parasitics
-# The extracted parasitics reach the timer only through a SPEF file, which
-# the threshold-voltage sessions read as well: no stage after this one
-# changes a wire.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef_file
+# The extracted parasitics come from flow/extract.tcl, in a session of its
+# own that writes no database; no stage after the ECO changes a wire.
 read_spef $spef_file
 
 # ============================================================================
