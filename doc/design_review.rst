@@ -49,7 +49,7 @@ The findings of the first review are listed in the table below.
    R10   store maps worked only at 512 contexts                  medium    every count and map follows NUM_ODU (384 or 512)    ``make bench-384`` and the bench
                                                                                                                              at 512, traffic on ODU NUM_ODU-1
    R11   one intended clock latency cannot hold at SS and FF     medium    an intended latency per corner in the schedule      latency check of the routed
-                                                                           table                                               database (open, see section 3)
+                                                                           table                                               database (see section 3)
    ====  ======================================================  ========  ==================================================  ================================
 
 2 Second review
@@ -79,19 +79,21 @@ as written. They are listed in the table below.
          also drop the next good frame                                     which is processed normally                         after a drop received whole)
    ====  ======================================================  ========  ==================================================  ================================
 
-3 Open cover
-============
+3 Cover by runs
+===============
 
 R11 is checked by ``scripts/check_clocks.tcl`` at each corner against the
 schedule table. On the tree estimate of run c2 every group lies within its
-window at SS and at FF. On the final database of run f7 every group lies
-within it at FF, and bip, aps, gcc, fifo_read and fifo_write at SS, but two
-context joins come out at 279.1 and 317.8 ps against 303 +/- 15 ps at SS,
-because the routed tree departs from the estimate on which the joins were
-chosen (run k4). R11 therefore stays open (``signoff/pending``,
-clock_schedule). C4 is held by the constraints (``constraints/derates.sdc``).
-Sign-off's slack check at SS, TT and FF passed in both modes on the final
-database of f6 (run s3), and its sdc check passes on those of f6 and f7.
-The gate-level runs of R3 from random and all-ones starts are sign-off's
-gatesim check, which passes on the synthesized and placed netlists (run g1)
-and on the final netlists of runs s1, s2, s3 and s4.
+window at SS and at FF. On the final database of run f7 two context joins
+came out at 279.1 and 317.8 ps against 303 +/- 15 ps at SS, because the
+routed tree departs from the estimate on which the joins were chosen (run
+k4). The routed clock balance of runs f8 and f9 (``flow/eco_clock.tcl``)
+slowed the early context join buffers, and on the final database of f9
+every group lies within its window at SS and at FF (context 297.8 to
+317.8 ps at SS; runs/f8_swap_stages.rst). C4 is held by the constraints
+(``constraints/derates.sdc``). Sign-off's slack check at SS, TT and FF
+passed in both modes on the final databases of f6 (run s3) and f9 (run
+s6), and its sdc check passes on those of f6, f7 and f9. The gate-level
+runs of R3 from random and all-ones starts are sign-off's gatesim check,
+which passes on the synthesized and placed netlists (run g1) and on the
+final netlists of runs s1 to s6.

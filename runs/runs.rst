@@ -226,6 +226,32 @@ standard-cell area without tap cells.
      - 0 (router and sign-off)
      - 9,840
      - f7_release.rst
+   * - f8
+     - 3cecf44
+     - f7's last route, clock balance and swaps, fill, GDS
+     - +11.0
+     - 0
+     - +0.8
+     - 0
+     - 18,654 and more (sign-off; patches lost)
+     - 9,840
+     - f8_swap_stages.rst
+   * - f9
+     - 3cecf44
+     - f7's last route, extract, clock balance and swaps, fill, GDS, views
+     - +11.0
+     - 0
+     - +0.8
+     - 0
+     - 0 (router and sign-off)
+     - 9,840
+     - f8_swap_stages.rst
+
+Rows f8 and f9 give sign-off's figures of runs s5 and s6 on their final
+databases, which continue f7's database after the ECO's route
+(f8_swap_stages.rst). In f8 the clock balance session wrote its database
+after extracting it, which dropped the router's patch rectangles; f9
+extracts in a session of its own and ended SIGNOFF PASS.
 
 Row f7 gives sign-off's figures of run s4 on its final database
 (f7_release.rst), with the clock stage of run k3; the ECO fix trial on it
