@@ -21,18 +21,18 @@ The findings of the first review are listed in the table below.
 
 .. table:: First review
 
-   ====  ======================================================  ========  ==================================================  ================================
+   ====  ======================================================  ========  ==================================================  ==================================
    Id    Failing case                                            Severity  Fix                                                 Test or run
-   ====  ======================================================  ========  ==================================================  ================================
+   ====  ======================================================  ========  ==================================================  ==================================
    R1    GCC state written back in S5, before the framer ends    high      one masked write-back of every datapath field in    ``gcc`` (all-ones frames on GCC1
-         in S6, so an all-ones payload repeats or loses bits             S7, after the last framer stage                     and GCC2 of interleaved ODUs,
-         and every FCS is wrong                                                                                              bit for bit with the model)
+         in S6, so an all-ones payload repeats or loses bits               S7, after the last framer stage                     and GCC2 of interleaved ODUs,
+         and every FCS is wrong                                                                                                bit for bit with the model)
    R2    a frame that lost a middle fragment (queue full) or     high      frame-start messages, discard flag after a drop,    ``gcc``, ``msg_reset`` (HDLC
          ran empty went out with a good FCS                                discard after an underrun, readable free slots      receiver fails on any good-FCS
-                                                                                                                             frame not sent)
+                                                                                                                               frame not sent)
    R3    core reset left APS table and GCC queues stale, so      high      clear sweep of all 17 core-side macros; macro       ``workload``, ``core_reset``;
          old requests and random power-up values went out                  enables held low in scan mode                       gate-level runs from random and
-                                                                                                                             all-ones starts (signoff gatesim)
+                                                                                                                               all-ones starts (signoff gatesim)
    R4    queue control byte could not be encoded and merged      medium    two slots per queue word with own count, flags      ``gcc`` (two 2-byte frames back
          two short frames                                                  and written toggle; consumed toggles in context     to back, queue filled to 12 bytes)
    R5    BIP forwarding by word mixed ODUs sharing a row         high      forward an image of the whole row, then select      ``workload`` (round robin over all
@@ -41,16 +41,16 @@ The findings of the first review are listed in the table below.
          by it                                                             acknowledged and no FIFO read until it ends         GCC message in the first cycle)
    R7    messages accepted as the core entered reset were lost   medium    core reset does not flush the FIFOs; only           ``core_reset``, ``msg_reset``
                                                                            msg_rst_n empties them                              (every accepted message applied
-                                                                                                                             or counted)
+                                                                                                                               or counted)
    R8    flit pins did not fit on M6 at 0.384 um beside the      high      about 620 pins on M4 at 0.24 um and 420 on M6 at    floorplan check of the placed
          keep-out                                                          0.32 um on each flit edge, clear of the straps      design (``make ci-flow``)
    R9    one shift-mode budget of 2.5 ns held the register       medium    interface budgets hold in both modes; only test     ``signoff run --early``, sdc
          port below its 5 ns                                               ports have a shift budget                           check in mode ``shift``
    R10   store maps worked only at 512 contexts                  medium    every count and map follows NUM_ODU (384 or 512)    ``make bench-384`` and the bench
-                                                                                                                             at 512, traffic on ODU NUM_ODU-1
+                                                                                                                               at 512, traffic on ODU NUM_ODU-1
    R11   one intended clock latency cannot hold at SS and FF     medium    an intended latency per corner in the schedule      latency check of the routed
                                                                            table                                               database (see section 3)
-   ====  ======================================================  ========  ==================================================  ================================
+   ====  ======================================================  ========  ==================================================  ==================================
 
 2 Second review
 ===============
@@ -87,13 +87,13 @@ schedule table. On the tree estimate of run c2 every group lies within its
 window at SS and at FF. On the final database of run f7 two context joins
 came out at 279.1 and 317.8 ps against 303 +/- 15 ps at SS, because the
 routed tree departs from the estimate on which the joins were chosen (run
-k4). The routed clock balance of runs f8 and f9 (``flow/eco_clock.tcl``)
-slowed the early context join buffers, and on the final database of f9
-every group lies within its window at SS and at FF (context 297.8 to
+k4). The routed clock balance of runs f8 to f10 (``flow/eco_clock.tcl``)
+slowed the early context join buffers, and on the final databases of f9
+and f10 every group lies within its window at SS and at FF (context 297.8 to
 317.8 ps at SS; runs/f8_swap_stages.rst). C4 is held by the constraints
 (``constraints/derates.sdc``). Sign-off's slack check at SS, TT and FF
-passed in both modes on the final databases of f6 (run s3) and f9 (run
-s6), and its sdc check passes on those of f6, f7 and f9. The gate-level
+passed in both modes on the final databases of f6 (run s3), f9 (run s6)
+and f10 (run s7), and its sdc check passes on those of f6, f7, f9 and f10. The gate-level
 runs of R3 from random and all-ones starts are sign-off's gatesim check,
 which passes on the synthesized and placed netlists (run g1) and on the
-final netlists of runs s1 to s6.
+final netlists of runs s1 to s7.

@@ -187,27 +187,27 @@ sources it.
 
 .. table:: Overhead lane
 
-   ======  =======  ===================  ============================================
-   Row     Bytes    Field                Action
-   ======  =======  ===================  ============================================
-   1       0 to 5   FAS                  passed
-   1       6        MFAS                 passed, bits 6 to 8 stored as the phase
-   1       7 to 13  OTU overhead         passed
-   2       0 to 3   RES, PM&TCM          passed
-   2       4 to 6   TCM6                 level field (section 5)
-   2       7 to 9   TCM5                 level field
-   2       10 to 12 TCM4                 level field
-   2       13       FTFL                 passed
-   3       0 to 2   TCM3                 level field
-   3       3 to 5   TCM2                 level field
-   3       6 to 8   TCM1                 level field
-   3       9 to 11  PM                   level field
-   3       12, 13   EXP                  passed
-   4       0, 1     GCC1                 sourced (section 7)
-   4       2, 3     GCC2                 sourced
-   4       4 to 7   APS/PCC              sourced (section 6)
-   4       8 to 13  RES                  passed
-   ======  =======  ===================  ============================================
+   ======  ========  ===================  ============================================
+   Row     Bytes     Field                Action
+   ======  ========  ===================  ============================================
+   1       0 to 5    FAS                  passed
+   1       6         MFAS                 passed, bits 6 to 8 stored as the phase
+   1       7 to 13   OTU overhead         passed
+   2       0 to 3    RES, PM&TCM          passed
+   2       4 to 6    TCM6                 level field (section 5)
+   2       7 to 9    TCM5                 level field
+   2       10 to 12  TCM4                 level field
+   2       13        FTFL                 passed
+   3       0 to 2    TCM3                 level field
+   3       3 to 5    TCM2                 level field
+   3       6 to 8    TCM1                 level field
+   3       9 to 11   PM                   level field
+   3       12, 13    EXP                  passed
+   4       0, 1      GCC1                 sourced (section 7)
+   4       2, 3      GCC2                 sourced
+   4       4 to 7    APS/PCC              sourced (section 6)
+   4       8 to 13   RES                  passed
+   ======  ========  ===================  ============================================
 
 Bytes 14 and 15 of a row-start flit (columns 15 and 16) belong to the OPU and
 are passed.
@@ -453,24 +453,24 @@ Each address holds one 32-bit register. The map is given in the table below.
 
 .. table:: Register map
 
-   ===============  ===============  ====  ===============================================
-   Address          Name             Type  Content
-   ===============  ===============  ====  ===============================================
-   0x0000           ID               RO    [31:16] 0x4F48, [15:12] 1, [11:0] NUM_ODU
-   0x0001           STATUS           RO    [0] clear sweep ended
-   0x0010           BAD_SIDEBAND     RO    flits with a malformed sideband
-   0x0011           ODU_RANGE        RO    flits with ODU at or above NUM_ODU
-   0x0012           MSG_TYPE0        RO    type 0 messages
-   0x0013           MSG_BAD          RO    messages with a bad ODU or count
-   0x0014           GCC_FULL_DROP    RO    GCC messages that found no free slot
-   0x0015           GCC_DISCARD      RO    GCC messages dropped by a discard flag
-   0x0016           GCC_ABORT        RO    GCC frames aborted
-   0x0017           GCC_SLOT_DISCARD RO    GCC slots discarded by a framer
-   0x1000 + 8n + l  LEVEL            RW    ODU n, level l: [7] enable, [6:4] STAT,
-                                           [3:0] BEI/BIAE
-   0x2000 + 2n + c  GCC_QUEUE        RO    ODU n, channel c: [1:0] free slots,
-                                           [8] discard flag
-   ===============  ===============  ====  ===============================================
+   ===============  ================  ====  ===============================================
+   Address          Name              Type  Content
+   ===============  ================  ====  ===============================================
+   0x0000           ID                RO    [31:16] 0x4F48, [15:12] 1, [11:0] NUM_ODU
+   0x0001           STATUS            RO    [0] clear sweep ended
+   0x0010           BAD_SIDEBAND      RO    flits with a malformed sideband
+   0x0011           ODU_RANGE         RO    flits with ODU at or above NUM_ODU
+   0x0012           MSG_TYPE0         RO    type 0 messages
+   0x0013           MSG_BAD           RO    messages with a bad ODU or count
+   0x0014           GCC_FULL_DROP     RO    GCC messages that found no free slot
+   0x0015           GCC_DISCARD       RO    GCC messages dropped by a discard flag
+   0x0016           GCC_ABORT         RO    GCC frames aborted
+   0x0017           GCC_SLOT_DISCARD  RO    GCC slots discarded by a framer
+   0x1000 + 8n + l  LEVEL             RW    ODU n, level l: [7] enable, [6:4] STAT,
+                                            [3:0] BEI/BIAE
+   0x2000 + 2n + c  GCC_QUEUE         RO    ODU n, channel c: [1:0] free slots,
+                                            [8] discard flag
+   ===============  ================  ====  ===============================================
 
 Counters are 32 bits wide, wrap, and are cleared by the core reset. A counter can
 increase by more than one in a cycle. Level 7 of ``LEVEL`` is reserved, and an

@@ -33,14 +33,14 @@ clocks and their limits are listed in the table below.
 
 .. table:: Clocks
 
-   ==========  ========  =====================  =========================================
-   Clock       Period    Uncertainty setup/hold Loads
-   ==========  ========  =====================  =========================================
-   core_clk    1.0 ns    30 / 8 ps              datapath, macro read sides, core registers
-   msg_clk     2.0 ns    60 / 8 ps              message register, FIFO write sides
-   cfg_clk     10 ns     300 / 8 ps             register port handshake
-   scan_clk    10 ns     300 / 8 ps             mode ``shift``, on all three clock ports
-   ==========  ========  =====================  =========================================
+   ==========  ========  ======================  ==========================================
+   Clock       Period    Uncertainty setup/hold  Loads
+   ==========  ========  ======================  ==========================================
+   core_clk    1.0 ns    30 / 8 ps               datapath, macro read sides, core registers
+   msg_clk     2.0 ns    60 / 8 ps               message register, FIFO write sides
+   cfg_clk     10 ns     300 / 8 ps              register port handshake
+   scan_clk    10 ns     300 / 8 ps              mode ``shift``, on all three clock ports
+   ==========  ========  ======================  ==========================================
 
 Mode ``func`` times the three functional clocks as asynchronous to each other.
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` at the

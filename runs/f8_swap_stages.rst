@@ -1,10 +1,10 @@
-f8 and f9: routed clock balance and last repair by threshold-voltage swaps
-=========================================================================
+f8 to f10: routed clock balance and last repair by threshold-voltage swaps
+==========================================================================
 
 1. Runs
 -------
 
-Runs f8 and f9 continue run f7 (f7_release.rst) from its ``eco_shift.odb``,
+Runs f8 to f10 continue run f7 (f7_release.rst) from its ``eco_shift.odb``,
 the database after the ECO's route of the whole level, with the stages
 that this record adds. Every stage up to that database ran in f7 with the
 scripts of this commit; make rebuilt only the new stages and those after
@@ -17,6 +17,10 @@ them.
   GDS, views, sign-off run s5, own checks).
 - Run f9: the same at commit ``c8b717a``, which adds the ``extract`` stage
   (sign-off run s6 and the own checks).
+- Trial v2: the shift swap session on f9's ``eco_vt.odb`` in the scratch
+  folder, while its hold reading was traced (section 7).
+- Run f10: the same at commit ``623c841``, whose shift swap session times
+  the gated registers (sign-off run s7 and the own checks).
 
 2. Why swaps
 ------------
@@ -165,12 +169,61 @@ final netlist; the bench at 384 contexts passed its twelve runs. The
 context group's latest pin (317.8 ps) lies 0.2 ps inside its window at SS,
 as it did in f7: the balance only adds delay, and that join was late.
 
-7. Not checked
+7. Run f10 and sign-off run s7
+------------------------------
+
+The shift session of f9 read +6.12 ps of hold where s6 read +0.78 ps, from
+``scan_in[7]`` into the scan input of ``u_delay_pipe.g_stage[1].data[481]``.
+In trial v2 (on f9's ``eco_vt.odb`` in the scratch folder) the session's
+timer gave that register's clock pin no arrival and the path no hold
+check: ``constraints/shift.sdc`` holds ``scan_en`` at 1, which also holds the
+test enable of every clock gate at 1, and OpenSTA passes no rising edge
+through such a gate, so every gated register was untimed in the session.
+Sign-off times them. A first try that freed ``scan_mode`` instead read the
+same +6.12 ps, since the gates' test enable is ``scan_en``.
+
+Fix (commit ``623c841``): the shift session applies the SDC's case
+analysis on ``scan_en`` to the registers' SE pins and not to the port. In
+trial v2 it then read +0.53 ps and shift setup +4,363.9 ps (s6: +4,365.8
+ps), and slowed one buffer. Run f10 is ``make signoff FLOW_THREADS=13`` in
+f7's clone at that commit; make ran ``eco_vt`` again (its script changed),
+with the same 59 swaps, then:
+
+.. code-block:: text
+
+   == eco_vt_shift
+   before   fast  hold   worst slack     0.53 ps
+   hold round 1: 1 endpoints under 3.0 ps, 1 cells swapped, worst 3.02 ps
+   after    fast  hold   worst slack     3.02 ps
+
+(``wire10035``, BUFx16f LVT to RVT, on the scan input path above.)
+
+``signoff run signoff/ohp_slice.toml -j 13 --record`` on the final database
+of f10 ended ``SIGNOFF PASS ohp_slice: 28 passed``, in 30 minutes. Hold at
+FF is now +3.02 ps in both modes (func and shift); every other figure of
+s6 stands as it was (setup +10.97 ps at SS, port skew on core_clk 38.0,
+42.2 and 46.4 ps at SS, TT and FF, clock-pin slew 43.7 ps, IR drop 2.61%,
+power 209.5 mW, no judged DRC marker on 98 of 486 windows).
+
+The own checks on the final database of f10 gave the figures of f9
+(clock checks passed at SS and FF, skew 74.9 and 75.3 ps; 9,890 hold
+buffers, 7.33%; SCAN SHIFT PASSED; XPROP PASSED), with one more RVT cell:
+
+.. code-block:: text
+
+   cells 67297: LVT 61465, SLVT 5437 (8.08%, limit 32%), RVT 395
+
+The bench at 384 contexts passed its twelve runs. ``.ci/run`` passed (exit
+0) on a clean clone of commit ``623c841`` in 15 minutes 42 seconds, ten
+threads, with an empty HOME.
+
+8. Not checked
 --------------
 
-The stages before ``eco_shift.odb`` were not run again for f8 and f9; a
-clean checkout runs them with the same scripts as f7. The shift session's
-hold reading (+6.12 ps at FF) and sign-off's (+0.78 ps on a scan input
-port path) differ; that the session, with both corners loaded, refers the
-scan ports' input delay to another register than sign-off does, one corner
-at a time, is a guess that no run has tested.
+The stages before ``eco_shift.odb`` were not run again for f8 to f10; a
+clean checkout runs them with the same scripts as f7. The earlier shift
+sessions of the flow (``flow/shift_hold.tcl`` and the ECO's shift session)
+still read ``constraints/shift.sdc`` with ``scan_en`` held at the port, so
+their hold repair left the gated registers untimed in shift; only the
+swap session and sign-off time them. Changing them needs a run from the
+clock tree on, which this record does not include.

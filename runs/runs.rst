@@ -246,12 +246,24 @@ standard-cell area without tap cells.
      - 0 (router and sign-off)
      - 9,840
      - f8_swap_stages.rst
+   * - f10
+     - 3cecf44
+     - f9 with the shift swap session timing gated registers
+     - +11.0
+     - 0
+     - +3.0
+     - 0
+     - 0 (router and sign-off)
+     - 9,840
+     - f8_swap_stages.rst
 
-Rows f8 and f9 give sign-off's figures of runs s5 and s6 on their final
-databases, which continue f7's database after the ECO's route
+Rows f8 to f10 give sign-off's figures of runs s5, s6 and s7 on their
+final databases, which continue f7's database after the ECO's route
 (f8_swap_stages.rst). In f8 the clock balance session wrote its database
 after extracting it, which dropped the router's patch rectangles; f9
-extracts in a session of its own and ended SIGNOFF PASS.
+extracts in a session of its own and ended SIGNOFF PASS; f10's shift swap
+session also times the gated registers, and s7 passed with 3.0 ps of hold
+in both modes.
 
 Row f7 gives sign-off's figures of run s4 on its final database
 (f7_release.rst), with the clock stage of run k3; the ECO fix trial on it

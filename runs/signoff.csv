@@ -6,7 +6,7 @@ ohp_slice,core_area_um2,45050.1
 ohp_slice,die_area_um2,46942.5
 ohp_slice,excepted_endpoints,250
 ohp_slice,exceptions,20
-ohp_slice,hold_slack_ns,0.00078
+ohp_slice,hold_slack_ns,0.003024
 ohp_slice,latency_spread_cycles,0
 ohp_slice,max_delays_ns,13
 ohp_slice,period_ns,1

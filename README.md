@@ -9,9 +9,9 @@ Yosys and OpenROAD Tcl flow in `flow/`.
 
 <img src="runs/routed.png" width="260" alt="Routed ohp_slice, wires on M4 (blue), M5 (green), M6 (orange) and M7 (red): APS and GCC macros in the centre, context and BIP macros along the south edge, keep-out in the south-east corner">
 
-The design is **signed off**: sign-off run s6 on the final database of run
-f9 ended `SIGNOFF PASS` in both modes at SS, TT and FF, and every own
-check passes. Run f9 continued the database of run f7, built from a clean
+The design is **signed off**: sign-off run s7 on the final database of run
+f10 ended `SIGNOFF PASS` in both modes at SS, TT and FF, and every own
+check passes. Run f10 continued the database of run f7, built from a clean
 checkout with `make signoff`, from its last route on, with the stages
 that balance the routed clock tree and mend the last timing misses by
 threshold-voltage swaps, which need no routing (see State below).
@@ -19,38 +19,38 @@ threshold-voltage swaps, which need no routing (see State below).
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`). Run f7 used the
-frozen RTL of commit `dfecb93`; runs f8 and f9 continued f7's database
+frozen RTL of commit `dfecb93`; runs f8 to f10 continued f7's database
 after the ECO's route with the swap stages (`runs/f8_swap_stages.rst`).
-The flow scripts of f9 are those of this commit, and every stage before the
-swap stages ran in f7 with the same scripts. Sign-off figures are run s6's
-on the final database of f9.
+The flow scripts of f10 are those of this commit, and every stage before the
+swap stages ran in f7 with the same scripts. Sign-off figures are run s7's
+on the final database of f10.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 flit per cycle | 1.000 | s6 bench `workload` |
-| Latency | at most 12 cycles, the same for every flit | 8, spread 0 | s6 bench, all twelve runs |
-| Size | about 50,000 cells | 49,990 synthesized, 67,297 in the final database (macros, taps and fill left out) | f7, f9 |
+| Throughput | 1 flit per cycle | 1.000 | s7 bench `workload` |
+| Latency | at most 12 cycles, the same for every flit | 8, spread 0 | s7 bench, all twelve runs |
+| Size | about 50,000 cells | 49,990 synthesized, 67,297 in the final database (macros, taps and fill left out) | f7, f10 |
 | Starting utilization | 52% | 51.7% | f7 floorplan |
 | Outline | 1.5 times as tall as wide | 176.688 x 265.680 um (1.504), 46,942 um2 | f7 floorplan |
 | Flit pins | M4 and M6, west in, east out | 634 on M4, 404 on M6 each edge | f7 |
-| Setup, SS | no negative slack | +11.0 ps (func); shift +4,365.8 ps; TT +218.6 ps | s6 |
-| Hold, FF | no negative slack | +3.0 ps (func), +0.8 ps (shift); SS +12.2 ps, TT +7.3 ps | s6 |
-| Insertion delay, skew (routed) | 350 ps, 80 ps | 328.7 ps; skew 74.9 ps at SS (253.8 to 328.7 ps) and 75.3 ps at FF | f9, `scripts/check_clocks.tcl` |
-| Scheduled latency (routed) | within 15 ps at SS and FF | every group at both corners; context 297.8 to 317.8 ps at SS against 303 ps | f9 |
-| Hold buffers | under 10% of cell area | 9,890, 7.33% (721.0 um2) | f9 final database |
-| SLVT share | at most 32% of cells | 8.08% | f9 final database |
-| Detailed routing | no violation | none (router and sign-off) | s6 |
-| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | s6 |
-| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 90.0% | s6 |
-| Scan shift | every chain | 16 chains pass on the final netlist | f9, `scripts/scan_shift_sim` |
-| Four-state reset | no unknown control output | passes on the synthesized netlist | f9, `scripts/xprop_sim` |
-| Equivalence, structure, crossings, LVS | pass | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | s6 |
-| Gate-level runs on the final netlist | pass | pass | s6 |
-| DRC | clean | no judged marker on 98 of 486 windows (41,527 markers in 15 rules that stock blocks break too are not judged) | s6 |
-| Clock slew, port skew | 60 ps at TT; 50 ps | 43.7 ps; core_clk 38.0 ps at SS, 42.2 ps at TT, 46.4 ps at FF | s6 |
-| Slew | Liberty and SDC limits | no pin over | s6 |
-| Static IR drop | 3% per rail | 2.61% | s6, feed points every 20 um on the M7 straps |
-| Power | (reported) | 209.5 mW at TT on the bench's workload | s6 |
+| Setup, SS | no negative slack | +11.0 ps (func); shift +4,365.8 ps; TT +218.6 ps | s7 |
+| Hold, FF | no negative slack | +3.0 ps (func and shift); SS +12.2 ps, TT +7.3 ps | s7 |
+| Insertion delay, skew (routed) | 350 ps, 80 ps | 328.7 ps; skew 74.9 ps at SS (253.8 to 328.7 ps) and 75.3 ps at FF | f10, `scripts/check_clocks.tcl` |
+| Scheduled latency (routed) | within 15 ps at SS and FF | every group at both corners; context 297.8 to 317.8 ps at SS against 303 ps | f10 |
+| Hold buffers | under 10% of cell area | 9,890, 7.33% (721.0 um2) | f10 final database |
+| SLVT share | at most 32% of cells | 8.08% | f10 final database |
+| Detailed routing | no violation | none (router and sign-off) | s7 |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | s7 |
+| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 90.0% | s7 |
+| Scan shift | every chain | 16 chains pass on the final netlist | f10, `scripts/scan_shift_sim` |
+| Four-state reset | no unknown control output | passes on the synthesized netlist | f10, `scripts/xprop_sim` |
+| Equivalence, structure, crossings, LVS | pass | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | s7 |
+| Gate-level runs on the final netlist | pass | pass | s7 |
+| DRC | clean | no judged marker on 98 of 486 windows (41,527 markers in 15 rules that stock blocks break too are not judged) | s7 |
+| Clock slew, port skew | 60 ps at TT; 50 ps | 43.7 ps; core_clk 38.0 ps at SS, 42.2 ps at TT, 46.4 ps at FF | s7 |
+| Slew | Liberty and SDC limits | no pin over | s7 |
+| Static IR drop | 3% per rail | 2.61% | s7, feed points every 20 um on the M7 straps |
+| Power | (reported) | 209.5 mW at TT on the bench's workload | s7 |
 
 ## Layout of the repository
 
@@ -94,8 +94,8 @@ clock leaf after the tree, hold repair in both modes, an ECO stage on the
 extracted routed database that routes the whole level again, the routed
 clock balance and last timing repair by threshold-voltage swaps, fill, GDS
 and the hand-off views (GDS, LEF, Liberty at SS, TT and FF written one
-session a corner, netlist, SPEF, SDC of both modes). Sign-off run s6 passed
-every check of the command on the final database of f9, and the own
+session a corner, netlist, SPEF, SDC of both modes). Sign-off run s7 passed
+every check of the command on the final database of f10, and the own
 checks pass: insertion delay, skew and the schedule at SS and FF, hold-buffer
 area (7.33%), SLVT share (8.08%), the scan shift of all sixteen chains and
 the four-state reset run. `signoff/pending` is empty.
@@ -114,15 +114,25 @@ it only in the implant layer, so:
   misses at FF with slower ones, once a mode: 5 cells of the clear sweep's
   buffer tree took setup from -64.7 ps (-53.7 ps in f7; the balance
   delayed the sweep register's clock) to +11.0 ps, and 54 slower cells took
-  hold from -1.9 to +3.0 ps.
+  hold from -1.9 to +3.0 ps;
+- `flow/eco_vt_shift.tcl`, the same in mode shift, holds the scan enable
+  on the registers' SE pins and not at the port: held at the port, it holds
+  every clock gate's test enable, OpenSTA passes no edge through the gates,
+  and the session left the gated registers untimed (run f9 read +6.1 ps of
+  shift hold where sign-off read +0.8 ps); one slower buffer then took it to
+  +3.0 ps (run f10).
 
 The run path was: f7 from a clean checkout to the ECO's route (about
-2.9 hours of stages), then f9's stages from that database (8 minutes) and
-sign-off (36 minutes). The swap stages were not run from a clean checkout
-in one piece; `make signoff` runs them after the ECO with the same scripts.
+2.9 hours of stages), then f10's stages from that database (about 8
+minutes) and sign-off (30 minutes). The swap stages were not run from a
+clean checkout in one piece; `make signoff` runs them after the ECO with
+the same scripts.
 
-Left alone, and listed in the run records: the hold margins at FF are thin
-(+3.0 ps in func, +0.8 ps in shift on a scan input port path, whose reading
-in the swap session was +6.1 ps, a difference not traced); the context
-group's latest pin lies 0.2 ps inside its window at SS. The mutant survivors
-and why no run can show them are in `doc/verification.rst`, section 7.
+Left alone, and listed in `runs/f8_swap_stages.rst`: the earlier shift
+sessions of the flow (the shift hold stage after the tree and the ECO's
+shift session) still hold the scan enable at the port, so their hold
+repair does not see the gated registers; only the swap session and
+sign-off time them, and a run from the clock tree on would be needed to
+change them. Hold at FF is +3.0 ps in both modes, and the context group's
+latest pin lies 0.2 ps inside its window at SS. The mutant survivors and
+why no run can show them are in `doc/verification.rst`, section 7.
