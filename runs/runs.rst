@@ -265,6 +265,14 @@ extracts in a session of its own and ended SIGNOFF PASS; f10's shift swap
 session also times the gated registers, and s7 passed with 3.0 ps of hold
 in both modes.
 
+Probe h1 (h1_shift_enable.rst) timed mode shift on f7's post-tree
+database with the scan enable held on the port, as the flow's shift hold
+stage does, and on the scan flops' SE pins: on the port the stage misses
+three scan inputs behind clock gates (up to 6.2 ps at FF) and repairs 188
+flit input paths (up to 6.9 ps) that read short only because the gated
+registers drop out of the ports' mean clock arrival. It has no layout
+figures.
+
 Row f7 gives sign-off's figures of run s4 on its final database
 (f7_release.rst), with the clock stage of run k3; the ECO fix trial on it
 (run e4, same record) was stopped in its detailed route. Run k4
