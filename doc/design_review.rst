@@ -87,13 +87,14 @@ schedule table. On the tree estimate of run c2 every group lies within its
 window at SS and at FF. On the final database of run f7 two context joins
 came out at 279.1 and 317.8 ps against 303 +/- 15 ps at SS, because the
 routed tree departs from the estimate on which the joins were chosen (run
-k4). The routed clock balance of runs f8 to f10 (``flow/eco_clock.tcl``)
-slowed the early context join buffers, and on the final databases of f9
-and f10 every group lies within its window at SS and at FF (context 297.8 to
+k4). The routed clock balance of runs f8 to f10 and f12 (``flow/eco_clock.tcl``)
+slowed the early context join buffers, and on the final databases of f9,
+f10 and f12 every group lies within its window at SS and at FF (context 297.8 to
 317.8 ps at SS; runs/f8_swap_stages.rst). C4 is held by the constraints
 (``constraints/derates.sdc``). Sign-off's slack check at SS, TT and FF
-passed in both modes on the final databases of f6 (run s3), f9 (run s6)
-and f10 (run s7), and its sdc check passes on those of f6, f7, f9 and f10. The gate-level
+passed in both modes on the final databases of f6 (run s3), f9 (run s6),
+f10 (run s7) and f12 (run s8), and its sdc check passes on those of f6,
+f7, f9, f10 and f12. The gate-level
 runs of R3 from random and all-ones starts are sign-off's gatesim check,
 which passes on the synthesized and placed netlists (run g1) and on the
-final netlists of runs s1 to s7.
+final netlists of runs s1 to s8.

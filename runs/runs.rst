@@ -256,6 +256,22 @@ standard-cell area without tap cells.
      - 0 (router and sign-off)
      - 9,840
      - f8_swap_stages.rst
+   * - f12
+     - 3cecf44
+     - clean checkout through sign-off, every stage in one run
+     - +11.0
+     - 0
+     - +3.0
+     - 0
+     - 0 (router and sign-off)
+     - 9,840
+     - f12_release.rst
+
+Row f12 gives sign-off's figures of run s8 on its final database
+(f12_release.rst): ``make signoff`` in a fresh clone with an empty build
+folder ran every stage of the flow from synthesis to the GDS, then
+sign-off run s8 (SIGNOFF PASS), the own checks and the bench at 384 contexts,
+and every stage and sign-off figure equals f7's and f10's.
 
 Rows f8 to f10 give sign-off's figures of runs s5, s6 and s7 on their
 final databases, which continue f7's database after the ECO's route

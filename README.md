@@ -9,48 +9,44 @@ Yosys and OpenROAD Tcl flow in `flow/`.
 
 <img src="runs/routed.png" width="260" alt="Routed ohp_slice, wires on M4 (blue), M5 (green), M6 (orange) and M7 (red): APS and GCC macros in the centre, context and BIP macros along the south edge, keep-out in the south-east corner">
 
-The design is **signed off**: sign-off run s7 on the final database of run
-f10 ended `SIGNOFF PASS` in both modes at SS, TT and FF, and every own
-check passes. Run f10 continued the database of run f7, built from a clean
-checkout with `make signoff`, from its last route on, with the stages
-that balance the routed clock tree and mend the last timing misses by
-threshold-voltage swaps, which need no routing (see State below).
+The design is **signed off**: in run f12, `make signoff` in a fresh clone
+with an empty build folder ran every stage from synthesis to the GDS, and
+its sign-off run s8 on the final database ended `SIGNOFF PASS` in both
+modes at SS, TT and FF; every own check passes (`runs/f12_release.rst`).
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). Run f7 used the
-frozen RTL of commit `dfecb93`; runs f8 to f10 continued f7's database
-after the ECO's route with the swap stages (`runs/f8_swap_stages.rst`).
-The flow scripts of f10 are those of this commit, and every stage before the
-swap stages ran in f7 with the same scripts. Sign-off figures are run s7's
-on the final database of f10.
+Each figure names the run that made it (records in `runs/`). Run f12 ran
+`make signoff` on commit `f76e53e`, whose flow scripts, constraints and RTL
+(frozen at commit `dfecb93`) are those of this commit; sign-off figures are
+run s8's on f12's final database.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 flit per cycle | 1.000 | s7 bench `workload` |
-| Latency | at most 12 cycles, the same for every flit | 8, spread 0 | s7 bench, all twelve runs |
-| Size | about 50,000 cells | 49,990 synthesized, 67,297 in the final database (macros, taps and fill left out) | f7, f10 |
-| Starting utilization | 52% | 51.7% | f7 floorplan |
-| Outline | 1.5 times as tall as wide | 176.688 x 265.680 um (1.504), 46,942 um2 | f7 floorplan |
-| Flit pins | M4 and M6, west in, east out | 634 on M4, 404 on M6 each edge | f7 |
-| Setup, SS | no negative slack | +11.0 ps (func); shift +4,365.8 ps; TT +218.6 ps | s7 |
-| Hold, FF | no negative slack | +3.0 ps (func and shift); SS +12.2 ps, TT +7.3 ps | s7 |
-| Insertion delay, skew (routed) | 350 ps, 80 ps | 328.7 ps; skew 74.9 ps at SS (253.8 to 328.7 ps) and 75.3 ps at FF | f10, `scripts/check_clocks.tcl` |
-| Scheduled latency (routed) | within 15 ps at SS and FF | every group at both corners; context 297.8 to 317.8 ps at SS against 303 ps | f10 |
-| Hold buffers | under 10% of cell area | 9,890, 7.33% (721.0 um2) | f10 final database |
-| SLVT share | at most 32% of cells | 8.08% | f10 final database |
-| Detailed routing | no violation | none (router and sign-off) | s7 |
-| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | s7 |
-| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 90.0% | s7 |
-| Scan shift | every chain | 16 chains pass on the final netlist | f10, `scripts/scan_shift_sim` |
-| Four-state reset | no unknown control output | passes on the synthesized netlist | f10, `scripts/xprop_sim` |
-| Equivalence, structure, crossings, LVS | pass | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | s7 |
-| Gate-level runs on the final netlist | pass | pass | s7 |
-| DRC | clean | no judged marker on 98 of 486 windows (41,527 markers in 15 rules that stock blocks break too are not judged) | s7 |
-| Clock slew, port skew | 60 ps at TT; 50 ps | 43.7 ps; core_clk 38.0 ps at SS, 42.2 ps at TT, 46.4 ps at FF | s7 |
-| Slew | Liberty and SDC limits | no pin over | s7 |
-| Static IR drop | 3% per rail | 2.61% | s7, feed points every 20 um on the M7 straps |
-| Power | (reported) | 209.5 mW at TT on the bench's workload | s7 |
+| Throughput | 1 flit per cycle | 1.000 | s8 bench `workload` |
+| Latency | at most 12 cycles, the same for every flit | 8, spread 0 | s8 bench, all twelve runs |
+| Size | about 50,000 cells | 49,990 synthesized, 67,297 in the final database (macros, taps and fill left out) | f12 |
+| Starting utilization | 52% | 51.7% | f12 floorplan |
+| Outline | 1.5 times as tall as wide | 176.688 x 265.680 um (1.504), 46,942 um2 | f12 floorplan |
+| Flit pins | M4 and M6, west in, east out | 634 on M4, 404 on M6 each edge | f12 |
+| Setup, SS | no negative slack | +11.0 ps (func); shift +4,365.8 ps; TT +218.6 ps | s8 |
+| Hold, FF | no negative slack | +3.0 ps (func and shift); SS +12.2 ps, TT +7.3 ps | s8 |
+| Insertion delay, skew (routed) | 350 ps, 80 ps | 328.7 ps; skew 74.9 ps at SS (253.8 to 328.7 ps) and 75.3 ps at FF | f12, `scripts/check_clocks.tcl` |
+| Scheduled latency (routed) | within 15 ps at SS and FF | every group at both corners; context 297.8 to 317.8 ps at SS against 303 ps | f12 |
+| Hold buffers | under 10% of cell area | 9,890, 7.33% (721.0 um2) | f12 final database |
+| SLVT share | at most 32% of cells | 8.08% | f12 final database |
+| Detailed routing | no violation | none (router and sign-off) | s8 |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | s8 |
+| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 90.0% | s8 |
+| Scan shift | every chain | 16 chains pass on the final netlist | f12, `scripts/scan_shift_sim` |
+| Four-state reset | no unknown control output | passes on the synthesized netlist | f12, `scripts/xprop_sim` |
+| Equivalence, structure, crossings, LVS | pass | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | s8 |
+| Gate-level runs on the final netlist | pass | pass | s8 |
+| DRC | clean | no judged marker on 98 of 486 windows (41,527 markers in 15 rules that stock blocks break too are not judged) | s8 |
+| Clock slew, port skew | 60 ps at TT; 50 ps | 43.7 ps; core_clk 38.0 ps at SS, 42.2 ps at TT, 46.4 ps at FF | s8 |
+| Slew | Liberty and SDC limits | no pin over | s8 |
+| Static IR drop | 3% per rail | 2.61% | s8, feed points every 20 um on the M7 straps |
+| Power | (reported) | 209.5 mW at TT on the bench's workload | s8 |
 
 ## Layout of the repository
 
@@ -94,8 +90,8 @@ clock leaf after the tree, hold repair in both modes, an ECO stage on the
 extracted routed database that routes the whole level again, the routed
 clock balance and last timing repair by threshold-voltage swaps, fill, GDS
 and the hand-off views (GDS, LEF, Liberty at SS, TT and FF written one
-session a corner, netlist, SPEF, SDC of both modes). Sign-off run s7 passed
-every check of the command on the final database of f10, and the own
+session a corner, netlist, SPEF, SDC of both modes). Sign-off run s8 passed
+every check of the command on the final database of f12, and the own
 checks pass: insertion delay, skew and the schedule at SS and FF, hold-buffer
 area (7.33%), SLVT share (8.08%), the scan shift of all sixteen chains and
 the four-state reset run. `signoff/pending` is empty.
@@ -122,17 +118,19 @@ it only in the implant layer, so:
   shift hold where sign-off read +0.8 ps); one slower buffer then took it to
   +3.0 ps (run f10).
 
-The run path was: f7 from a clean checkout to the ECO's route (about
-2.9 hours of stages), then f10's stages from that database (about 8
-minutes) and sign-off (30 minutes). The swap stages were not run from a
-clean checkout in one piece; `make signoff` runs them after the ECO with
-the same scripts.
+The run path was one `make signoff` from an empty build folder (run f12):
+about 70 minutes of stages to the GDS on 13 threads, then the views,
+sign-off (18 minutes) and the own checks. Runs f7 and f10 had reached the
+same figures in two parts, f7 to the ECO's route and f10 from there.
 
-Left alone, and listed in `runs/f8_swap_stages.rst`: the earlier shift
+Left alone, and listed in `runs/h1_shift_enable.rst`: the earlier shift
 sessions of the flow (the shift hold stage after the tree and the ECO's
 shift session) still hold the scan enable at the port, so their hold
-repair does not see the gated registers; only the swap session and
-sign-off time them, and a run from the clock tree on would be needed to
+repair does not see the gated registers. On f7's post-tree database that
+left three gated scan inputs short by up to 6.2 ps at FF and repaired 188
+flit input paths that read short only because the gated registers drop
+out of the ports' mean clock arrival (probe h1). Only the swap session and
+sign-off time them; a run from the shift hold stage on would be needed to
 change them. Hold at FF is +3.0 ps in both modes, and the context group's
 latest pin lies 0.2 ps inside its window at SS. The mutant survivors and
 why no run can show them are in `doc/verification.rst`, section 7.
