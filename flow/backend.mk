@@ -15,11 +15,11 @@
 $(eval $(call stage,cts,cts.odb,$(B)/placed.odb,flow/clock_schedule.tcl $(SDC)))
 $(eval $(call stage,scan_restitch,scan_restitch.odb,$(B)/cts.odb,$(SDC)))
 $(eval $(call stage,post_cts,post_cts.odb,$(B)/scan_restitch.odb,$(SDC)))
-$(eval $(call stage,shift_hold,shift_hold.odb,$(B)/post_cts.odb,$(SDC)))
+$(eval $(call stage,shift_hold,shift_hold.odb,$(B)/post_cts.odb,flow/shift_enable.tcl $(SDC)))
 $(eval $(call stage,global_route,global_route.odb,$(B)/shift_hold.odb,$(SDC)))
 $(eval $(call stage,detail_route,routed.odb,$(B)/global_route.odb))
-$(eval $(call stage,eco,eco.odb,$(B)/routed.odb,$(SDC)))
-$(eval $(call stage,eco_shift,eco_shift.odb,$(B)/eco.odb,flow/eco.tcl $(SDC)))
+$(eval $(call stage,eco,eco.odb,$(B)/routed.odb,flow/shift_enable.tcl $(SDC)))
+$(eval $(call stage,eco_shift,eco_shift.odb,$(B)/eco.odb,flow/eco.tcl flow/shift_enable.tcl $(SDC)))
 # Parasitics of the last route, read by the swap stages below
 $(B)/eco_vt.spef: $(B)/eco_shift.odb flow/extract.tcl $(FLOW_TCL)
 	@mkdir -p $(B)/logs
@@ -27,8 +27,8 @@ $(B)/eco_vt.spef: $(B)/eco_shift.odb flow/extract.tcl $(FLOW_TCL)
 	test -s $@
 
 $(eval $(call stage,eco_clock,eco_clock.odb,$(B)/eco_vt.spef,$(B)/eco_shift.odb flow/clock_schedule.tcl $(SDC)))
-$(eval $(call stage,eco_vt,eco_vt.odb,$(B)/eco_clock.odb,$(SDC)))
-$(eval $(call stage,eco_vt_shift,eco_vt_shift.odb,$(B)/eco_vt.odb,flow/eco_vt.tcl $(SDC)))
+$(eval $(call stage,eco_vt,eco_vt.odb,$(B)/eco_clock.odb,flow/shift_enable.tcl $(SDC)))
+$(eval $(call stage,eco_vt_shift,eco_vt_shift.odb,$(B)/eco_vt.odb,flow/eco_vt.tcl flow/shift_enable.tcl $(SDC)))
 $(eval $(call stage,finish,final/ohp_slice.odb,$(B)/eco_vt_shift.odb))
 
 cts: $(B)/post_cts.odb

@@ -23,6 +23,12 @@ set eco_input  [dict get {func routed.odb shift eco.odb} $eco_mode]
 set eco_output [dict get {func eco.odb shift eco_shift.odb} $eco_mode]
 set eco_sdc    constraints/$eco_mode.sdc
 stage_start eco_$eco_mode
+# In mode shift the scan enable is held on the registers' SE pins and not
+# at the port, so that the gated registers are timed (flow/shift_enable.tcl).
+if {$eco_mode eq "shift"} {
+    source flow/shift_enable.tcl
+    hold_scan_enable_on_pins
+}
 
 read_physical_views
 define_corners slow fast

@@ -53,33 +53,11 @@ file mkdir $report_dir
 # Extracted parasitics
 # ============================================================================
 
-# The shift session holds the scan enable at 1 on the registers' SE pins
-# and not at the port. Held at the port, it also holds every clock gate's
-# test enable at 1, and OpenSTA then passes no rising edge through the
-# gate, so that every gated register went untimed in the session: in run
-# f9 it read +6.12 ps of hold where sign-off run s6, which times them,
-# read +0.78 ps into a gated register's scan input.
-proc register_scan_enables {} {
-    set pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match SDF* [[$inst getMaster] getName]]} continue
-        lappend pins [get_pins [$inst getName]/SE]
-    }
-    return $pins
-}
+# The shift session holds the scan enable on the registers' SE pins and
+# not at the port (flow/shift_enable.tcl).
 if {$vt_mode eq "shift"} {
-    rename ::set_case_analysis ::flow_set_case_analysis
-    proc ::set_case_analysis {value objects} {
-        set kept {}
-        foreach object $objects {
-            if {[get_full_name $object] eq "scan_en"} {
-                ::flow_set_case_analysis $value [register_scan_enables]
-            } else {
-                lappend kept $object
-            }
-        }
-        if {[llength $kept]} { ::flow_set_case_analysis $value $kept }
-    }
+    source flow/shift_enable.tcl
+    hold_scan_enable_on_pins
 }
 
 # The extracted parasitics come from flow/extract.tcl; both sessions here

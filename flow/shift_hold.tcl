@@ -39,6 +39,11 @@ proc corner_slack {label} {
 # Shift
 # ============================================================================
 
+# The scan enable is held on the registers' SE pins and not at the port,
+# so that the gated registers are timed (flow/shift_enable.tcl).
+source flow/shift_enable.tcl
+hold_scan_enable_on_pins
+
 set ::flow_role slow
 read_constraints constraints/shift.sdc
 set_wire_parasitics
