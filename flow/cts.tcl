@@ -575,7 +575,19 @@ puts [format "balanced core_clk registers %d, latency min %.1f max %.1f ps" [lle
 # Each macro hangs on a branch of two buffers: a small one beside the tap,
 # which keeps the branch wire off the tree, and a strong one beside the
 # macro's clock pins, which take 25 fF each. The tap is chosen for the
-# group's intended latency at SS.
+# group's intended latency at SS, less the join's routing offset below.
+#
+# Routing offset: the routed core_clk joins came later than this stage's
+# estimate, by 6.2 ps on average over the 19 joins of run f13 (standard
+# deviation 5.7 ps, -6.4 to +14.9 ps), and one context join came 17.0 ps
+# after its intended latency at SS, outside the 15 ps window of the clock
+# check. core_clk joins therefore aim 6 ps before their intended latency.
+# The two msg_clk joins (+3.7 and -0.4 ps) aim at it.
+set join_route_offset {core_clk 6.0 msg_clk 0.0 cfg_clk 0.0}
+proc join_target {group} {
+    global join_route_offset
+    return [expr {[dict get $group SS] - [dict get $join_route_offset [dict get $group clock]]}]
+}
 set tap_master  [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 
 proc place_tap_buffer {buffer tap} {
@@ -601,7 +613,7 @@ foreach group [schedule_groups] {
     dict for {inst_name iterms} $by_inst {
         lassign [[lindex $iterms 0] getAvgXY] found x y
         set macro_x [lindex [box_center [[[lindex $iterms 0] getInst] getBBox]] 0]
-        set tap [choose_tap $taps [dict get $group SS] 60.0 $x $y]
+        set tap [choose_tap $taps [join_target $group] 60.0 $x $y]
         set name clkjoin_${group_name}_[llength $joins]
 
         set tap_buffer [odb::dbInst_create $block $tap_master ${name}_tap]
@@ -644,7 +656,7 @@ for {set pass 1} {$pass <= 10} {incr pass} {
     set updated {}
     foreach join $joins {
         set group [dict get $join group]
-        set target [dict get $group SS]
+        set target [join_target $group]
         set achieved [join_latency $join]
         if {abs($achieved - $target) > 5.0} {
             set tap_buffer [dict get $join tap_buffer]
@@ -675,7 +687,7 @@ for {set pass 1} {$pass <= 10} {incr pass} {
 set small_tap_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 set slowed 0
 foreach join $joins {
-    set target [dict get [dict get $join group] SS]
+    set target [join_target [dict get $join group]]
     set before [join_latency $join]
     if {$target - $before <= 5.0} continue
     set tap_buffer [dict get $join tap_buffer]
@@ -704,13 +716,13 @@ assign_ndr -ndr clock_spacing -all_clocks
 # Report
 # ============================================================================
 
-puts [format "%-14s %-9s %-52s %8s %8s %6s" group clock macro intended achieved error]
+puts [format "%-14s %-9s %-52s %8s %8s %8s %6s" group clock macro intended target achieved error]
 foreach join $joins {
     set group [dict get $join group]
     set achieved [join_latency $join]
-    puts [format "%-14s %-9s %-52s %8.1f %8.1f %6.1f" [dict get $group name] [dict get $group clock] \
-              [[[lindex [dict get $join iterms] 0] getInst] getName] [dict get $group SS] $achieved \
-              [expr {$achieved - [dict get $group SS]}]]
+    puts [format "%-14s %-9s %-52s %8.1f %8.1f %8.1f %6.1f" [dict get $group name] [dict get $group clock] \
+              [[[lindex [dict get $join iterms] 0] getInst] getName] [dict get $group SS] [join_target $group] \
+              $achieved [expr {$achieved - [join_target $group]}]]
 }
 foreach clock_name {core_clk msg_clk cfg_clk} {
     set values [register_latencies $clock_name]
