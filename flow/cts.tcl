@@ -632,7 +632,7 @@ foreach group [schedule_groups] {
         $buffer setLocation [expr {$x + $side}] $y
         $buffer setPlacementStatus PLACED
         lappend joins [dict create group $group buffer $buffer tap_buffer $tap_buffer iterms $iterms \
-                           x $x y $y distance [lindex $tap 4]]
+                           x $x y $y distance [lindex $tap 4] tap $tap best_tap $tap best_error 1e9]
     }
 }
 connect_supplies
@@ -650,7 +650,8 @@ proc join_latency {join} {
 }
 
 # Joins more than 5 ps off their target move to another tap, with the
-# buffer's delay now known from the first placement.
+# buffer's delay now known from the first placement. Each join keeps the
+# tap at which it came nearest its target so far.
 for {set pass 1} {$pass <= 10} {incr pass} {
     set moved 0
     set updated {}
@@ -658,6 +659,10 @@ for {set pass 1} {$pass <= 10} {incr pass} {
         set group [dict get $join group]
         set target [join_target $group]
         set achieved [join_latency $join]
+        if {abs($achieved - $target) < [dict get $join best_error]} {
+            dict set join best_error [expr {abs($achieved - $target)}]
+            dict set join best_tap [dict get $join tap]
+        }
         if {abs($achieved - $target) > 5.0} {
             set tap_buffer [dict get $join tap_buffer]
             set tap_net [[$tap_buffer findITerm A] getNet]
@@ -667,6 +672,7 @@ for {set pass 1} {$pass <= 10} {incr pass} {
             if {[lindex $tap 0] ne $tap_net} {
                 place_tap_buffer $tap_buffer $tap
                 dict set join distance [lindex $tap 4]
+                dict set join tap $tap
                 incr moved
             }
         }
@@ -675,6 +681,32 @@ for {set pass 1} {$pass <= 10} {incr pass} {
     set joins $updated
     puts "join pass $pass: $moved joins moved"
     if {!$moved} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# A join whose last move left it further from its target than a tap that it
+# held before goes back to that tap. In the first run with the routing
+# offset, the tenth pass moved the BIP join and ended the loop with it
+# 10.4 ps early on the estimate, where an earlier tap had served better.
+set restored 0
+set updated {}
+foreach join $joins {
+    set target [join_target [dict get $join group]]
+    set error [expr {abs([join_latency $join] - $target)}]
+    set best_tap [dict get $join best_tap]
+    if {$error > [dict get $join best_error] + 0.5
+        && [lindex $best_tap 0] ne [[[dict get $join tap_buffer] findITerm A] getNet]} {
+        place_tap_buffer [dict get $join tap_buffer] $best_tap
+        dict set join distance [lindex $best_tap 4]
+        dict set join tap $best_tap
+        incr restored
+    }
+    lappend updated $join
+}
+set joins $updated
+puts "joins restored to their best tap: $restored"
+if {$restored} {
     detailed_placement
     estimate_parasitics -placement
 }
