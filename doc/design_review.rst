@@ -90,11 +90,17 @@ routed tree departs from the estimate on which the joins were chosen (run
 k4). The routed clock balance of runs f8 to f10 and f12 (``flow/eco_clock.tcl``)
 slowed the early context join buffers, and on the final databases of f9,
 f10 and f12 every group lies within its window at SS and at FF (context 297.8 to
-317.8 ps at SS; runs/f8_swap_stages.rst). C4 is held by the constraints
+317.8 ps at SS; runs/f8_swap_stages.rst). In run f13 a different route put
+one context join at 320.5 ps, outside the window, with both of its buffers
+already the fastest flavour; the routed joins had come 6.2 ps later than
+the clock stage's estimate on average. Run f14's clock stage aims the
+core_clk joins 6 ps early, and on its final database every group lies
+within its window at SS and at FF (core_clk joins within 7.0 ps at SS;
+runs/f14_release.rst). C4 is held by the constraints
 (``constraints/derates.sdc``). Sign-off's slack check at SS, TT and FF
 passed in both modes on the final databases of f6 (run s3), f9 (run s6),
-f10 (run s7) and f12 (run s8), and its sdc check passes on those of f6,
-f7, f9, f10 and f12. The gate-level
+f10 (run s7), f12 (run s8), f13 (run s9) and f14 (run s10), and its sdc
+check passes on those of f6, f7, f9, f10, f12, f13 and f14. The gate-level
 runs of R3 from random and all-ones starts are sign-off's gatesim check,
 which passes on the synthesized and placed netlists (run g1) and on the
-final netlists of runs s1 to s8.
+final netlists of runs s1 to s10.

@@ -90,3 +90,12 @@ The two sessions were not changed. Changing them changes the design from
 the shift hold stage on, and needs a run from there through the ECO's
 route and sign-off (about three hours on 13 threads), which run f11, a
 clean-checkout reproduction of the flow as it stands, did not include.
+
+5. Since
+--------
+
+Run f13 (f13_shift_enable.rst) changed both sessions to hold the enable
+on the SE pins through ``flow/shift_enable.tcl``, which the swap session
+shares; the shift hold stage then inserted 893 to 1,053 hold buffers
+(f14, f13) where it had inserted 1,144, and the swap session found no
+shift endpoint to mend in f13 or f14.

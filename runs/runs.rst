@@ -266,6 +266,36 @@ standard-cell area without tap cells.
      - 0 (router and sign-off)
      - 9,840
      - f12_release.rst
+   * - f13
+     - 3cecf44
+     - clean checkout through sign-off, shift sessions time gated registers
+     - +14.3
+     - 0
+     - +3.1
+     - 0
+     - 0 (router and sign-off)
+     - 9,867
+     - f13_shift_enable.rst
+   * - f14
+     - 3cecf44
+     - clean checkout through sign-off, joins aimed at the routed latency
+     - +12.9
+     - 0
+     - +4.9
+     - 0
+     - 0 (router and sign-off)
+     - 9,850
+     - f14_release.rst
+
+Rows f13 and f14 give sign-off's figures of runs s9 and s10 on their final
+databases. In f13 every shift session holds the scan enable on the
+registers' SE pins (f13_shift_enable.rst); s9 ended SIGNOFF PASS, but the
+own clock check failed at SS: a context join came 17.5 ps after its
+intended latency, since the routed joins came 6.2 ps later than the clock
+stage's estimate on average. f14 aims the core_clk joins 6 ps early and
+returns a join to its best tap (f14_release.rst); s10 ended SIGNOFF PASS
+and every own check passes, with every join within its window at SS and
+FF.
 
 Row f12 gives sign-off's figures of run s8 on its final database
 (f12_release.rst): ``make signoff`` in a fresh clone with an empty build
