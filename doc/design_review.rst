@@ -75,8 +75,11 @@ as written. They are listed in the table below.
          hold miss
    C5    after a core reset between row 1 and row 4, APS bytes   medium    a phase-valid bit in the context, cleared by the    ``core_reset`` (APS bytes pass
          go out in another level's frame                                   sweep, set by the row-1 write-back                  until row 1 is processed)
-   C6    a dropped message that ends a frame makes the engine    medium    the discard ends at the next frame-start message,   ``msg_reset``, ``gcc`` (frame
-         also drop the next good frame                                     which is processed normally                         after a drop received whole)
+   C6    a dropped message that ends a frame makes the engine    medium    the discard ends at the next frame-start message,   ``gcc`` (a whole frame, then a
+         also drop the next good frame                                     which is processed normally                         frame's last part, finds no slot;
+                                                                                                                               the next frame start is received
+                                                                                                                               whole), ``msg_reset``; model
+                                                                                                                               self-check
    ====  ======================================================  ========  ==================================================  ================================
 
 3 Cover by runs

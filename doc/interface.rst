@@ -418,6 +418,10 @@ has a discard flag, with these rules:
 - While the flag is set, a continuation message is dropped and counted in
   ``GCC_DISCARD``.
 - A frame-start message clears the flag and is processed normally.
+- The frame-end bit plays no part in the flag: a dropped message that ends a
+  frame (a whole frame in one message, or a frame's last part) leaves the flag
+  set, and the discard still ends at the channel's next frame-start message, so
+  the next frame that finds room is sent.
 - The flag is set on every channel by a message reset (section 2.2), and cleared
   by the clear sweep. A frame-start message taken from the FIFO before or during
   the message reset does not clear the flag that the reset sets.

@@ -184,7 +184,9 @@ run on RTL (Verilator, one thread, on a shared machine).
                            back to back; a stray continuation; an underrun abort
                            that moves the flags of an idle GCC1 by one bit, then a
                            slot-1 frame whose first byte starts at bit 15 of a
-                           row-4 flit
+                           row-4 flit; a whole frame, and then the last part of a
+                           frame, that find no free slot, each followed by a frame
+                           start that is received whole
    ``levels``              a BEI of 1 to 7 sent in exactly one frame, BEI/BIAE 9 to     case 1, case 3,  1.1 s
                            15 in every frame, disabled levels passed, LEVEL writes      scan mode
                            and GCC appends on one ODU at once, LEVEL writes against

@@ -813,6 +813,26 @@ package ohp_model_pkg;
       why = "discard after underrun";
       return 1;
     end
+    // A whole frame that finds no free slot is dropped and sets the discard
+    // flag; the next frame-start message clears it and is queued
+    ch = new();
+    void'(ch.append(1'b1, 1'b1, 2, 48'h0102_0000_0000));
+    void'(ch.append(1'b1, 1'b1, 2, 48'h0304_0000_0000));
+    if (ch.append(1'b1, 1'b1, 2, 48'h0506_0000_0000) != APPEND_FULL || !ch.discard) begin
+      why = "whole frame into a full queue: not dropped, or flag not set";
+      return 1;
+    end
+    for (int i = 0; i < 16; i++)
+      void'(ch.run16());
+    if (ch.free_slots() != 2 || !ch.discard) begin
+      why = "whole frame into a full queue: queue not drained or flag cleared";
+      return 1;
+    end
+    if (ch.append(1'b1, 1'b1, 1, 48'h0700_0000_0000) != APPEND_OK || ch.discard) begin
+      why = "frame start after a dropped frame end: not queued, or flag left set";
+      return 1;
+    end
+
     // BIP-8 by a column walk over frame 0, inserted in frame 2
     begin
       ohp_model  om;

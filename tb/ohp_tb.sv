@@ -849,6 +849,17 @@ module ohp_tb;
     error($sformatf("ODU %0d GCC%0d queue never freed a slot", n, ch + 1));
   endtask
 
+  // Wait until the queue shows both slots free, and return the register
+  task automatic wait_queue_empty(int n, int ch, output bit [31:0] v);
+    for (int tries = 0; tries < 2000; tries++) begin
+      reg_read(queue_addr(n, ch), v);
+      if (v[1:0] == 2'd2)
+        return;
+      #(300.0 + rnd(200));
+    end
+    error($sformatf("ODU %0d GCC%0d queue never ran empty", n, ch + 1));
+  endtask
+
   // Send one HDLC frame as GCC messages; split is the largest message, or
   // minus the size of every message
   task automatic send_frame(int n, int ch, bytes_t p, int split, bit paced, int gap_ns = 0);
@@ -1347,6 +1358,7 @@ module ohp_tb;
 
       // A pause that empties the queue inside a frame
       begin
+        bytes_t p;
         p = random_bytes(20);
         sb.host_frame(35, p);
         send_msg(gcc_message(1'b1, 17, 1, 1'b0, 6, {p[0], p[1], p[2], p[3], p[4], p[5]}));
@@ -1361,6 +1373,41 @@ module ohp_tb;
         #(15000);
         if (rx_good(17, 1) != 1)
           error($sformatf("ODU 17 GCC2 delivered %0d frames, expected 1", rx_good(17, 1)));
+      end
+
+      // A message that ends a frame and finds no free slot. The discard that
+      // it starts ends at the channel's next frame-start message, which is
+      // sent: first with a whole frame dropped, then with the last part of
+      // a frame whose start was queued. The dropped frames are not known to
+      // the receiver, so a good FCS on either is an error.
+      begin
+        bit [31:0] q;
+        wait_queue_empty(6, 1, q);
+        void'(post_msg(gcc_single(6, 1, 6)));
+        void'(post_msg(gcc_single(6, 1, 6)));
+        send_msg(gcc_message(1'b1, 6, 1, 1'b1, 6, 48'h0102_0304_0506));
+        reg_read(queue_addr(6, 1), q);
+        if (q[8] !== 1'b1 || q[1:0] != 2'd0)
+          error($sformatf("ODU 6 GCC2 queue reads %h after a whole frame found no slot, expected flag set and no free slot", q));
+        wait_queue_empty(6, 1, q);
+        if (q[8] !== 1'b1)
+          error("ODU 6 GCC2 discard flag cleared before a frame start");
+        send_msg(gcc_single(6, 1, 5));
+        reg_read(queue_addr(6, 1), q);
+        if (q[8] !== 1'b0)
+          error("ODU 6 GCC2 discard flag still set after a frame start");
+        wait_queue_empty(6, 1, q);
+        void'(post_msg(gcc_single(6, 1, 6)));
+        void'(post_msg(gcc_message(1'b1, 6, 1, 1'b0, 6, 48'h1112_1314_1516)));
+        send_msg(gcc_message(1'b0, 6, 1, 1'b1, 4, 48'h1718_191A_0000));
+        reg_read(queue_addr(6, 1), q);
+        if (q[8] !== 1'b1 || q[1:0] != 2'd0)
+          error($sformatf("ODU 6 GCC2 queue reads %h after a frame end found no slot, expected flag set and no free slot", q));
+        wait_queue_empty(6, 1, q);
+        send_msg(gcc_single(6, 1, 3));
+        #(15000);
+        if (rx_good(6, 1) != 5)
+          error($sformatf("ODU 6 GCC2 delivered %0d of 5 frames around the full drops", rx_good(6, 1)));
       end
 
       // Short frames back to back and a stray continuation
