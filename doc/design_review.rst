@@ -102,8 +102,8 @@ within its window at SS and at FF (core_clk joins within 7.0 ps at SS;
 runs/f14_release.rst). C4 is held by the constraints
 (``constraints/derates.sdc``). Sign-off's slack check at SS, TT and FF
 passed in both modes on the final databases of f6 (run s3), f9 (run s6),
-f10 (run s7), f12 (run s8), f13 (run s9) and f14 (run s10), and its sdc
+f10 (run s7), f12 (run s8), f13 (run s9) and f14 (runs s10 and s11), and its sdc
 check passes on those of f6, f7, f9, f10, f12, f13 and f14. The gate-level
 runs of R3 from random and all-ones starts are sign-off's gatesim check,
 which passes on the synthesized and placed netlists (run g1) and on the
-final netlists of runs s1 to s10.
+final netlists of runs s1 to s11.

@@ -143,7 +143,8 @@ They are listed in the table below.
    5       after a core reset between row 1 and row 4 of an ODU, its APS/PCC
            bytes pass until a row-1 flit has been processed
    6       after a message is dropped for lack of a free slot, the next
-           frame-start message is processed normally
+           frame-start message is processed normally, also when the dropped
+           message ends a frame
    ======  ===================================================================
 
 The runs are selected by ``+test=NAME`` and ``+seed=N``, with ``+period_ns``
@@ -158,26 +159,26 @@ run on RTL (Verilator, one thread, on a shared machine).
    ======================  ===========================================================  ===============  ======
    Run                     Stimulus and checks                                          Covers           Time
    ======================  ===========================================================  ===============  ======
-   ``workload``            one flit per cycle over every ODU for three frames each,     R3, R5, R10      2.1 s
+   ``workload``            one flit per cycle over every ODU for three frames each,     R3, R5, R10      1.4 s
                            round robin with runs of back-to-back flits of one ODU
                            (ODUs 4 and 5 share a BIP row), one level of every ODU
                            enabled with random STAT and BEI, APS writes and GCC frames
                            during traffic; throughput and activity for power
-   ``core_reset``          core reset in mid-traffic just after a message edge with     R3, R6, R7,      1.3 s
+   ``core_reset``          core reset in mid-traffic just after a message edge with     R3, R6, R7,      0.9 s
                            the message port busy; a register read raised inside the     case 5
                            reset; malformed flits in the sweep; a second reset with a
                            LEVEL write and a GCC frame in the first cycle after the
                            release, read back and received; ODUs whose row 4 comes
                            before row 1 after the reset pass their APS/PCC bytes
-   ``msg_reset``           message reset that discards the queued third part of a       R7, case 2,      1.0 s
+   ``msg_reset``           message reset that discards the queued third part of a       R7, case 2,      0.8 s
                            four-part frame; the fourth part sent after it is dropped    case 6
                            and the frame aborts; a message offered through the reset
                            is taken after it; discard flags read back; a frame start
                            then clears the flag; a second reset with the port busy
-   ``cfg_reset``           register reset with a write in flight, a read in flight      reset rules      0.5 s
+   ``cfg_reset``           register reset with a write in flight, a read in flight      reset rules      0.4 s
                            and the port idle, each followed by an access raised in
                            the first cycle after the release
-   ``gcc``                 all-ones frames over many ODU frames on GCC1 and GCC2 of     R1, R2, R4,      1.4 s
+   ``gcc``                 all-ones frames over many ODU frames on GCC1 and GCC2 of     R1, R2, R4,      1.0 s
                            interleaved ODUs; two 2-byte frames back to back; a queue    case 6
                            filled to 12 bytes; a burst that overflows a queue; a
                            pause that empties a queue inside a frame; short frames
@@ -187,7 +188,7 @@ run on RTL (Verilator, one thread, on a shared machine).
                            row-4 flit; a whole frame, and then the last part of a
                            frame, that find no free slot, each followed by a frame
                            start that is received whole
-   ``levels``              a BEI of 1 to 7 sent in exactly one frame, BEI/BIAE 9 to     case 1, case 3,  1.1 s
+   ``levels``              a BEI of 1 to 7 sent in exactly one frame, BEI/BIAE 9 to     case 1, case 3,  0.7 s
                            15 in every frame, disabled levels passed, LEVEL writes      scan mode
                            and GCC appends on one ODU at once, LEVEL writes against
                            flits of the same ODU; ``scan_mode`` raised in traffic
@@ -195,21 +196,22 @@ run on RTL (Verilator, one thread, on a shared machine).
                            fall, then the BIP-8 of the other ODUs of that BIP row;
                            register map (ID, STATUS, unmapped and read-only
                            addresses, level 7, bits above 7)
-   ``aps``                 all eight levels of eight ODUs, repeated writes to one       APS rules        0.9 s
+   ``aps``                 all eight levels of eight ODUs, repeated writes to one       APS rules        0.6 s
                            entry, writes against row-4 flits, the 1 us bound
    ``sideband``            malformed sideband flits of every kind, type 0 messages,     counters         0.5 s
                            GCC messages with a count of 0 or 7, counters read in
                            traffic and at rest
-   ``mixed`` seed 1 and 2  random mix of all of the above with gaps in the flit and     all              0.7 s,
-                           message streams                                                               2.9 s
-   ``core_reset`` seed 2   as ``core_reset`` with other clock phases                    R6, R7           1.6 s
-   ``msg_reset`` seed 3    as ``msg_reset`` with the message clock at exactly 2.0 ns    case 2           1.1 s
+   ``mixed`` seed 1 and 2  random mix of all of the above with gaps in the flit and     all              0.4 s,
+                           message streams                                                               2.6 s
+   ``core_reset`` seed 2   as ``core_reset`` with other clock phases                    R6, R7           0.9 s
+   ``msg_reset`` seed 3    as ``msg_reset`` with the message clock at exactly 2.0 ns    case 2           0.8 s
    ======================  ===========================================================  ===============  ======
 
-The twelve runs take 16 to 20 s together on RTL (18.0 s in the last sign-off
-bench check, for 1.19 ms of simulated time). The scan-mode case adds 8 us of
-simulated time to ``levels``, and the GCC1 alignment case runs beside the other
-``gcc`` cases without lengthening the run. A run ends with a quiet phase
+The times are those of sign-off run s11's bench check, whose twelve runs took
+10.9 s together on RTL for 1.19 ms of simulated time (31.8 s with the build).
+The scan-mode case adds 8 us of simulated time to ``levels``, and the GCC1
+alignment case and the full-drop case of case 6 run beside the other ``gcc``
+cases without lengthening the run (85 us). A run ends with a quiet phase
 in which flits and messages stop for 2.5 us and every counter, STATUS and the
 queues in use are read and compared.
 

@@ -297,6 +297,12 @@ returns a join to its best tap (f14_release.rst); s10 ended SIGNOFF PASS
 and every own check passes, with every join within its window at SS and
 FF.
 
+Sign-off run s11 (s11_bench_full_drop.rst) repeated the whole sign-off and
+the own checks on f14's final database with the bench of commit
+``b524dec``, which adds the full-drop case of the second review's case 6 to
+the ``gcc`` run; no stage was rebuilt, it ended SIGNOFF PASS, and every
+figure equals s10's, so row f14 stands for both.
+
 Row f12 gives sign-off's figures of run s8 on its final database
 (f12_release.rst): ``make signoff`` in a fresh clone with an empty build
 folder ran every stage of the flow from synthesis to the GDS, then

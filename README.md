@@ -12,41 +12,46 @@ Yosys and OpenROAD Tcl flow in `flow/`.
 The design is **signed off**: in run f14, `make signoff` in a fresh clone
 ran every stage from synthesis to the GDS, and its sign-off run s10 on
 the final database ended `SIGNOFF PASS` in both modes at SS, TT and FF;
-every own check passes (`runs/f14_release.rst`).
+every own check passes (`runs/f14_release.rst`). Sign-off run s11 repeated
+the whole sign-off and the own checks on the same database with the bench
+of commit `b524dec`, and passed with every figure equal to s10's
+(`runs/s11_bench_full_drop.rst`).
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`). Run f14 ran
 `make signoff` on commit `65cffad`, whose flow scripts, constraints and RTL
-(frozen at commit `dfecb93`) are those of this commit; sign-off figures are
-run s10's on f14's final database.
+(frozen at commit `dfecb93`) are those of this commit. Sign-off figures are
+run s11's on f14's final database, made by `make signoff` on commit
+`b524dec` (this commit's testbench), which rebuilt no stage; they equal run
+s10's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 flit per cycle | 1.000 | s10 bench `workload` |
-| Latency | at most 12 cycles, the same for every flit | 8, spread 0 | s10 bench, all twelve runs |
+| Throughput | 1 flit per cycle | 1.000 | s11 bench `workload` |
+| Latency | at most 12 cycles, the same for every flit | 8, spread 0 | s11 bench, all twelve runs |
 | Size | about 50,000 cells | 49,990 synthesized, 67,437 in the final database (macros, taps and fill left out) | f14 |
 | Starting utilization | 52% | 51.7% | f14 floorplan |
 | Outline | 1.5 times as tall as wide | 176.688 x 265.680 um (1.504), 46,942 um2 | f14 floorplan |
 | Flit pins | M4 and M6, west in, east out | 634 on M4, 404 on M6 each edge | f14 |
-| Setup, SS | no negative slack | +12.9 ps (func); shift +4,373.5 ps; TT +254.5 ps | s10 |
-| Hold, FF | no negative slack | +4.9 ps (func and shift); SS +13.0 ps, TT +12.5 ps | s10 |
+| Setup, SS | no negative slack | +12.9 ps (func); shift +4,373.5 ps; TT +254.5 ps | s11 |
+| Hold, FF | no negative slack | +4.9 ps (func and shift); SS +13.0 ps, TT +12.5 ps | s11 |
 | Insertion delay, skew (routed) | 350 ps, 80 ps | 319.0 ps; skew 74.9 ps at SS (244.0 to 319.0 ps) and 67.3 ps at FF | f14, `scripts/check_clocks.tcl` |
 | Scheduled latency (routed) | within 15 ps at SS and FF | every group at both corners; core_clk joins 7.0 ps before to 7.0 ps after, FIFO write joins up to 13.5 ps after, at SS | f14 |
 | Hold buffers | under 10% of cell area | 10,068, 7.45% (734.0 um2) | f14 final database |
 | SLVT share | at most 32% of cells | 8.12% | f14 final database |
-| Detailed routing | no violation | none (router and sign-off) | s10 |
-| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | s10 |
-| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 90.0% | s10 |
+| Detailed routing | no violation | none (router and sign-off) | s11 |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | s11 |
+| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 90.0% | s11 |
 | Scan shift | every chain | 16 chains pass on the final netlist | f14, `scripts/scan_shift_sim` |
 | Four-state reset | no unknown control output | passes on the synthesized netlist | f14, `scripts/xprop_sim` |
-| Equivalence, structure, crossings, LVS | pass | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | s10 |
-| Gate-level runs on the final netlist | pass | pass | s10 |
-| DRC | clean | no judged marker on 98 of 486 windows (41,442 markers in 15 rules that stock blocks break too are not judged) | s10 |
-| Clock slew, port skew | 60 ps at TT; 50 ps | 41.5 ps; core_clk 39.6 ps at SS, 42.2 ps at TT, 45.2 ps at FF | s10 |
-| Slew | Liberty and SDC limits | no pin over | s10 |
-| Static IR drop | 3% per rail | 2.61% | s10, feed points every 20 um on the M7 straps |
-| Power | (reported) | 209.6 mW at TT on the bench's workload | s10 |
+| Equivalence, structure, crossings, LVS | pass | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | s11 |
+| Gate-level runs on the final netlist | pass | pass | s11 |
+| DRC | clean | no judged marker on 98 of 486 windows (41,442 markers in 15 rules that stock blocks break too are not judged) | s11 |
+| Clock slew, port skew | 60 ps at TT; 50 ps | 41.5 ps; core_clk 39.6 ps at SS, 42.2 ps at TT, 45.2 ps at FF | s11 |
+| Slew | Liberty and SDC limits | no pin over | s11 |
+| Static IR drop | 3% per rail | 2.61% | s11, feed points every 20 um on the M7 straps |
+| Power | (reported) | 209.6 mW at TT on the bench's workload | s11 |
 
 ## Layout of the repository
 
@@ -90,8 +95,8 @@ clock leaf after the tree, hold repair in both modes, an ECO stage on the
 extracted routed database that routes the whole level again, the routed
 clock balance and last timing repair by threshold-voltage swaps, fill, GDS
 and the hand-off views (GDS, LEF, Liberty at SS, TT and FF written one
-session a corner, netlist, SPEF, SDC of both modes). Sign-off run s10 passed
-every check of the command on the final database of f14, and the own
+session a corner, netlist, SPEF, SDC of both modes). Sign-off runs s10 and
+s11 passed every check of the command on the final database of f14, and the own
 checks pass: insertion delay, skew and the schedule at SS and FF, hold-buffer
 area (7.45%), SLVT share (8.12%), the scan shift of all sixteen chains and
 the four-state reset run. `signoff/pending` is empty.
