@@ -24,7 +24,7 @@ FLOW_TCL     := flow/platform.tcl flow/open.tcl
 SDC          := $(wildcard constraints/*.sdc)
 
 .PHONY: all ci ci-flow synth floorplan place picture check-floorplan early timing \
-        libs bench bench-384 signoff clean-flow
+        libs bench bench-384 signoff release drc-draws clean-flow
 
 all: place picture
 
@@ -156,6 +156,26 @@ signoff: final views
 	$(SIGNOFF) -j $(FLOW_THREADS) --record || status=1; \
 	$(MAKE) -k backend-checks || status=1; \
 	$(MAKE) bench-384 || status=1; \
+	exit $$status
+
+# Sign-off with the release bars on the database that make signoff built: no
+# item may be open, and the figures are held to those recorded in
+# runs/signoff.csv
+release: final views
+	$(SIGNOFF) --release -j $(FLOW_THREADS) --out build/signoff/release
+
+# Further draws of the DRC windows: sign-off's drc check, which runs the deck
+# on a draw of the die's 10 um windows, once for each seed in DRC_SEEDS, each
+# in a folder of its own; then the count of the windows that the release run
+# and these draws covered (scripts/drc_windows.py, which judges nothing)
+DRC_SEEDS ?= $(shell seq 1 30)
+drc-draws: final
+	status=0; \
+	for s in $(DRC_SEEDS); do \
+	  $(SIGNOFF) --only drc --seed $$s -j $(FLOW_THREADS) --out build/signoff/drc-$$s || status=1; \
+	done; \
+	$(PYTHON) scripts/drc_windows.py $(wildcard build/signoff/release) \
+	  $(foreach s,$(DRC_SEEDS),build/signoff/drc-$(s)) || status=1; \
 	exit $$status
 
 clean-flow:

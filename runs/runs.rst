@@ -301,7 +301,11 @@ Sign-off run s11 (s11_bench_full_drop.rst) repeated the whole sign-off and
 the own checks on f14's final database with the bench of commit
 ``b524dec``, which adds the full-drop case of the second review's case 6 to
 the ``gcc`` run; no stage was rebuilt, it ended SIGNOFF PASS, and every
-figure equals s10's, so row f14 stands for both.
+figure equals s10's, so row f14 stands for both. Sign-off run s12
+(s12_release_drc_draws.rst) on the same database passed with the release
+bars, every recorded figure measured again and equal, and sign-off's drc
+check found no judged marker in thirty more window draws (seeds 1 to 30),
+which with the release run's draw reached 388 of the 486 windows.
 
 Row f12 gives sign-off's figures of run s8 on its final database
 (f12_release.rst): ``make signoff`` in a fresh clone with an empty build

@@ -15,7 +15,9 @@ the final database ended `SIGNOFF PASS` in both modes at SS, TT and FF;
 every own check passes (`runs/f14_release.rst`). Sign-off run s11 repeated
 the whole sign-off and the own checks on the same database with the bench
 of commit `b524dec`, and passed with every figure equal to s10's
-(`runs/s11_bench_full_drop.rst`).
+(`runs/s11_bench_full_drop.rst`). Run s12 passed sign-off with the release
+bars on the same database, and thirty more draws of the DRC windows found
+no judged marker (`runs/s12_release_drc_draws.rst`).
 
 ## Targets and results
 
@@ -47,11 +49,12 @@ s10's.
 | Four-state reset | no unknown control output | passes on the synthesized netlist | f14, `scripts/xprop_sim` |
 | Equivalence, structure, crossings, LVS | pass | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | s11 |
 | Gate-level runs on the final netlist | pass | pass | s11 |
-| DRC | clean | no judged marker on 98 of 486 windows (41,442 markers in 15 rules that stock blocks break too are not judged) | s11 |
+| DRC | clean | no judged marker on 98 of 486 windows (41,442 markers in 15 rules that stock blocks break too are not judged); none on 388 windows reached by 31 draws, 362 of the 389 that hold a standard cell | s11; s12 |
 | Clock slew, port skew | 60 ps at TT; 50 ps | 41.5 ps; core_clk 39.6 ps at SS, 42.2 ps at TT, 45.2 ps at FF | s11 |
 | Slew | Liberty and SDC limits | no pin over | s11 |
 | Static IR drop | 3% per rail | 2.61% | s11, feed points every 20 um on the M7 straps |
 | Power | (reported) | 209.6 mW at TT on the bench's workload | s11 |
+| Release bars | nothing open, figures as recorded | `SIGNOFF PASS`, 29 checks, every figure of `runs/signoff.csv` measured again and equal | s12 |
 
 ## Layout of the repository
 
@@ -62,7 +65,7 @@ s10's.
 | `tb/` | self-checking testbench and reference model |
 | `constraints/` | SDC of modes `func` and `shift`, by clock and interface |
 | `flow/` | one Yosys or OpenROAD script per stage, driven by the Makefile |
-| `scripts/` | own checks: floorplan, clocks, hold buffers, Vt mix, scan shift, four-state reset |
+| `scripts/` | own checks: floorplan, clocks, hold buffers, Vt mix, scan shift, four-state reset; the count of DRC windows drawn |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review, verification, integration notes |
 | `runs/` | runs table, run records and pictures |
@@ -81,7 +84,11 @@ It runs sign-off's lock, design, bench, coverage and mutant checks on the RTL
 and then the flow through detailed placement, the floorplan check and
 `signoff run --early` on the placed database. `make bench` and `make bench-384`
 run the testbench at 512 and 384 contexts, and `make signoff` builds the GDS
-and runs the whole sign-off with the own checks.
+and runs the whole sign-off with the own checks. On the database that it
+built, `make release` runs sign-off with the release bars, and `make
+drc-draws` runs sign-off's drc check on thirty more draws of the die's 10 um
+windows (`DRC_SEEDS`) and counts the windows covered
+(`scripts/drc_windows.py`, which judges nothing).
 
 ## State
 
