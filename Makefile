@@ -174,7 +174,7 @@ drc-draws: final
 	for s in $(DRC_SEEDS); do \
 	  $(SIGNOFF) --only drc --seed $$s -j $(FLOW_THREADS) --out build/signoff/drc-$$s || status=1; \
 	done; \
-	$(PYTHON) scripts/drc_windows.py $(wildcard build/signoff/release) \
+	$(PYTHON) scripts/drc_windows.py --gds $(B)/final/ohp_slice.gds $(wildcard build/signoff/release) \
 	  $(foreach s,$(DRC_SEEDS),build/signoff/drc-$(s)) || status=1; \
 	exit $$status
 

@@ -95,3 +95,13 @@ die.
 No judged DRC marker was found in any drawn window. The 27 windows with
 cells that no draw reached were not checked, and neither this record nor
 sign-off claims them clean.
+
+4. The make targets
+-------------------
+
+With ``make release`` and ``make drc-draws`` committed (``9e7b8c9``), both
+were run in the same clone: ``make release FLOW_THREADS=13`` rebuilt no
+stage and ended ``SIGNOFF PASS`` with the same 29 checks and figures (20
+minutes 40 seconds), and ``make drc-draws DRC_SEEDS=1`` passed the drc
+check on the same 98 windows as seed 1 above, 156 distinct windows with the
+release run's draw. The window count then took ``--gds`` in the target.
