@@ -99,3 +99,10 @@ max = 12
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline, from the frozen netlist at 52% starting utilization and an aspect
+# of 1.5: 176.688 um wide by 265.680 um tall
+
+[[goal]]
+figure = "die_area_um2"
+max = 46943
