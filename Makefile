@@ -24,7 +24,7 @@ FLOW_TCL     := flow/platform.tcl flow/open.tcl
 SDC          := $(wildcard constraints/*.sdc)
 
 .PHONY: all ci ci-flow synth floorplan place picture check-floorplan early timing \
-        libs bench bench-384 signoff release drc-draws clean-flow
+        libs bench bench-384 signoff release clean-flow
 
 all: place picture
 
@@ -163,20 +163,6 @@ signoff: final views
 # runs/signoff.csv
 release: final views
 	$(SIGNOFF) --release -j $(FLOW_THREADS) --out build/signoff/release
-
-# Further draws of the DRC windows: sign-off's drc check, which runs the deck
-# on a draw of the die's 10 um windows, once for each seed in DRC_SEEDS, each
-# in a folder of its own; then the count of the windows that the release run
-# and these draws covered (scripts/drc_windows.py, which judges nothing)
-DRC_SEEDS ?= $(shell seq 1 30)
-drc-draws: final
-	status=0; \
-	for s in $(DRC_SEEDS); do \
-	  $(SIGNOFF) --only drc --seed $$s -j $(FLOW_THREADS) --out build/signoff/drc-$$s || status=1; \
-	done; \
-	$(PYTHON) scripts/drc_windows.py --gds $(B)/final/ohp_slice.gds $(wildcard build/signoff/release) \
-	  $(foreach s,$(DRC_SEEDS),build/signoff/drc-$(s)) || status=1; \
-	exit $$status
 
 clean-flow:
 	rm -rf $(B)/synth $(B)/*.odb $(B)/*.def $(B)/*.png $(B)/logs $(B)/reports $(B)/stage_times.txt

@@ -32,3 +32,15 @@ set macro_derate [dict get {
 set macro_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
 set_timing_derate -early -cell_delay [lindex $macro_derate 0] $macro_cells
 set_timing_derate -late  -cell_delay [lindex $macro_derate 1] $macro_cells
+
+# Macro setup and hold checks
+# Scaled as the delays (1.3 at SS) with the OCV on top, and never taken below
+# their typical values: at FF the typical view's 50 ps stands with 5% OCV.
+# The late factor applies to setup checks and the early one to hold checks.
+set macro_check_derate [dict get {
+    slow    {1.365 1.365}
+    typical {1.10  1.10}
+    fast    {1.05  1.05}
+} $timing_role]
+set_timing_derate -early -cell_check [lindex $macro_check_derate 0] $macro_cells
+set_timing_derate -late  -cell_check [lindex $macro_check_derate 1] $macro_cells

@@ -69,6 +69,7 @@ foreach corner {slow fast} { read_spef -corner $corner $spef_file }
 set ::clock_tree_built 1
 read_constraints $vt_sdc
 set_timing_derate -early -cell_delay 0.73 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
+set_timing_derate -early -cell_check 1.05 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
 
 # ============================================================================
 # Helpers

@@ -33,9 +33,13 @@ read_constraints constraints/func.sdc
 estimate_parasitics -placement
 
 # The SDC's macro derates follow one corner. With both corners loaded, the
-# macros take the slow corner's late factor and the fast corner's early one,
-# so that setup at SS and hold at FF both see their own figure.
+# macros take the slow corner's late factors and the fast corner's early ones,
+# so that setup at SS and hold at FF both see their own figure. The hold
+# check at SS is then read at FF's 1.05 in place of 1.365, which hides up to
+# 16 ps of SS hold at the macro inputs; hold there binds at FF, and sign-off
+# reads each corner alone.
 set_timing_derate -early -cell_delay 0.73 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
+set_timing_derate -early -cell_check 1.05 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
 
 proc corner_slack {label} {
     foreach corner {slow fast} {

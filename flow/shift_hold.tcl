@@ -54,6 +54,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints constraints/shift.sdc
 set_timing_derate -early -cell_delay 0.73 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
+set_timing_derate -early -cell_check 1.05 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
 estimate_parasitics -placement
 corner_slack shift
 
