@@ -175,6 +175,34 @@ of the other's.
 3 Timing budgets
 ================
 
+The typical view gives every macro input a setup and a hold constraint of
+50 ps. These timing checks are scaled with the delays, because a slower
+array also needs its inputs longer before and after the clock. At the slow
+corner both checks become 50 x 1.3 x 1.05 = 68.25 ps. At the fast corner no
+credit is taken below the typical figure, so both stay at 50 ps with the 5%
+variation on top (52.5 ps). The typical corner carries the 10% typical-view
+derate. The check derates below are applied with ``set_timing_derate
+-cell_check``, the late factor to setup and the early one to hold.
+
+.. table:: Macro timing check derates
+
+   =========  =====  =====  ================================
+   Corner     Setup  Hold   Check at the macro input
+   =========  =====  =====  ================================
+   slow       1.365  1.365  68.25 ps setup and hold
+   typical    1.10   1.10   55.0 ps setup and hold
+   fast       1.05   1.05   52.5 ps setup and hold
+   =========  =====  =====  ================================
+
+Note that the flow's repair sessions load the slow and fast corners
+together, and a derate takes no corner. There the checks take the slow
+factor for setup and the fast factor for hold, so hold at the slow corner
+is repaired against 52.5 ps. Hold at the macro inputs binds at the fast
+corner, and sign-off reads each corner alone with its own factors.
+
+Every figure that rests on the macros' typical-only view is an estimate:
+setup and hold slack, port timing, the block's Liberty models and power.
+
 The binding paths and their budgets at the slow corner are derived below.
 
 - BIP read-modify-write in one cycle. The macro's 218 ps clock to output becomes

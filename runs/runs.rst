@@ -1,17 +1,26 @@
-Placement runs
-==============
+Runs
+====
 
-Each run below was made with the flow of this repository (``make place``,
-then ``make timing``) on the RTL named by the SHA-1 of its design files,
-concatenated in the order of ``design.json``. Timing is at the slow corner
-(SS, 0.63 V, 100 C) with scan flip-flops, clock gates, the 5% OCV derates,
-the SRAM derates and the specification's uncertainties, on placement
-parasitic estimates with ideal clocks. Global routing and detailed routing
-were not run, so overflow and DRC count are not available (n/a).
+The table gives one row for each run that decided something, failed runs
+included. Every run was made with the flow of this repository, and the RTL
+column names the SHA-1 of the design files concatenated in the order of
+``design.json``.
 
-The table gives one row for each run. WNS and TNS are for setup on core_clk,
-hold is the worst hold slack over all clocks, and area is the placed
-standard-cell area without tap cells.
+Rows r1 to r6 are placement runs (``make place``, then ``make timing``),
+timed at the slow corner (SS, 0.63 V, 100 C) on placement parasitic
+estimates with ideal clocks. Routing was not run in them, so their overflow
+and DRC count are not available (n/a). The later rows go on to the stage
+named in their column: probes of the clock tree, global route and ECO
+(rows b, c, e and k), and full runs (rows f), which from f3 on reach
+detailed routing, fill and the GDS. The paragraphs below the table say
+where each later row's figures come from; from f6 on they are sign-off's,
+on the extracted final database.
+
+For rows r1 to r6, WNS and TNS are for setup on core_clk, hold is the
+worst hold slack over all clocks, and area is the placed standard-cell area
+without tap cells. The definitions from b1 on are given at the end of this
+page. Every setup and hold figure rests on the SRAMs' typical-only Liberty
+view and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -302,10 +311,8 @@ the own checks on f14's final database with the bench of commit
 ``b524dec``, which adds the full-drop case of the second review's case 6 to
 the ``gcc`` run; no stage was rebuilt, it ended SIGNOFF PASS, and every
 figure equals s10's, so row f14 stands for both. Sign-off run s12
-(s12_release_drc_draws.rst) on the same database passed with the release
-bars, every recorded figure measured again and equal, and sign-off's drc
-check found no judged marker in thirty more window draws (seeds 1 to 30),
-which with the release run's draw reached 388 of the 486 windows.
+(s12_release.rst) on the same database passed with the release
+bars, every recorded figure measured again and equal.
 
 Row f12 gives sign-off's figures of run s8 on its final database
 (f12_release.rst): ``make signoff`` in a fresh clone with an empty build
