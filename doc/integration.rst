@@ -1,76 +1,320 @@
 ..
    ----------------------------------------------------------------------------
-   integration.rst  Notes for chip integration of ohp_slice
+   integration.rst  Hand-off views and chip integration of ohp_slice
    ----------------------------------------------------------------------------
 
-==============================
-Integration notes
-==============================
+===============================
+Ponteland-OHP slice integration
+===============================
 
-The slice is delivered as a hardened block with its GDS, LEF abstract, Liberty
-model per corner, netlist, SPEF and the constraints of both modes. Eight copies
-sit side by side on the chip, each abutting the next on its south edge. This
-note gives what the chip must provide and what it can rely on.
+The slice ``ohp_slice`` is a hard block of 176.688 x 265.680 um in ASAP7,
+built flat with its 19 SRAM macros. The chip carries eight copies, each
+abutting the next on its south edge. Flits enter on the west edge and leave
+on the east edge 8 core_clk cycles later, with the same bit order on both
+edges, so a slice's output runs straight across to the line-side framer.
+
+The figures of this document come from the runs in the table below. Each
+table names its own, so that a later run can replace it.
+
+.. table:: Sources of the figures
+
+   ===============================  ==========================================================
+   Source                           Content
+   ===============================  ==========================================================
+   run f14's final database         layout, views, pins and clock latency
+                                    (``scripts/check_clocks.tcl`` at SS, TT and FF)
+   sign-off run s10                 sign-off of run f14's database
+   sign-off run s12                 sign-off of the same database with the release bars,
+                                    every figure equal to run s10's
+   sign-off timing of f14's         sign-off's timing check of run f14's database with the
+   database with the scaled SRAM    current constraints, in which the SRAM setup and hold
+   checks                           checks are scaled to the corner
+   ===============================  ==========================================================
 
 1 Views
 =======
 
 ``make views`` writes the hand-off views under ``build/flow/views`` from the
-final database. They are listed in the table below.
+final database, and ``make final`` writes the GDS and DEF under
+``build/flow/final``. The views are listed in the table below.
 
 .. table:: Hand-off views
 
-   ========================  =====================================================
+   ========================  ===================================================================
    View                      Content
-   ========================  =====================================================
-   ohp_slice.gds             layout, macros as the platform's abstracts
-   ohp_slice.lef             abstract with pins on M4 and M6 and M7 supply straps
-   ohp_slice_SS.lib          timing model at the slow corner
-   ohp_slice_TT.lib          timing model at the typical corner
-   ohp_slice_FF.lib          timing model at the fast corner
-   ohp_slice.v               final netlist
-   ohp_slice_*.spef          parasitics per corner
-   ohp_slice_func.sdc        mode ``func``
-   ohp_slice_shift.sdc       mode ``shift``
-   ========================  =====================================================
+   ========================  ===================================================================
+   ohp_slice.gds             layout with filler. The 19 macros are empty cells, because the
+                             platform has no layout for them
+   ohp_slice.lef             abstract, CLASS BLOCK, 176.688 x 265.68 um. Signal pins on M4 and
+                             M6, VDD and VSS pins on the M7 straps, M1 to M7 obstructed over
+                             the whole outline
+   ohp_slice_SS.lib          mode ``func`` timing model at SS (0.63 V, 100 C)
+   ohp_slice_TT.lib          mode ``func`` timing model at TT (0.70 V, 25 C)
+   ohp_slice_FF.lib          mode ``func`` timing model at FF (0.77 V, 0 C)
+   ohp_slice_shift_SS.lib    mode ``shift`` timing model at SS
+   ohp_slice_shift_FF.lib    mode ``shift`` timing model at FF
+   ohp_slice.v               final netlist without filler and tap cells
+   ohp_slice_SS.spef         parasitics extracted from the final database, one file a corner
+   ohp_slice_TT.spef
+   ohp_slice_FF.spef
+   ohp_slice_func.sdc        mode ``func`` constraints as the block is timed
+   ohp_slice_shift.sdc       mode ``shift`` constraints as the block is timed
+   ========================  ===================================================================
 
 Each timing model is written in an OpenROAD session that holds only its own
-corner, so the fast model carries the fast clock-to-output delays.
+corner, so the fast model carries the fast clock-to-output delays. The models
+are written with ideal input drivers, because the chip adds its own drivers.
+The kit has one set of extraction rules, so the three SPEF files hold the same
+values. ``make check-views`` reads every view back.
 
-2 Pins and edges
-================
+2 Pins
+======
 
-Flits enter on the west edge and leave on the east edge, above the keep-out,
-in the same bit order on both, so that a slice's output can run straight to the
-line-side framer. Each flit edge carries about 630 pins on M4 and 400 on M6.
-The message, register, clock, reset and test pins are on the north edge. The
-south edge has no pins and abuts the next slice.
+The pins of run f14's final DEF are listed by interface in the table below.
+Positions are pin centres in um from the south-west corner of the block.
+Buses are placed from the most significant bit. The pitch is the smallest
+distance between pins of one layer. Pins skip the tracks taken by supply
+straps, so some gaps are larger.
 
-The south-east corner, a fifth of the width by a quarter of the height, is
-kept free of cells and signal wiring for the chip's process and voltage
-monitor and its sense wires, which the chip routes through it.
+.. table:: Pins of run f14
 
-3 Clocks and resets
-===================
+   =================  ======  =====  =====  ========  ===============  ====================================
+   Interface          Edge    Layer  Count  Pitch     Span             Order
+   =================  ======  =====  =====  ========  ===============  ====================================
+   Flit input         west    M4     634    0.24 um   y 68.496 to      south to north: ``flit_in_valid``,
+                              M6     404    0.32 um   263.292          ``frame_start``, ``row_start``,
+                                                                       ``row[1:0]``, ``odu[8:0]``,
+                                                                       ``data[1023:0]``
+   Flit output        east    M4     634    0.24 um   as flit input    as flit input, ``flit_out_*``, at
+                              M6     404    0.32 um                    the same y as its input bit
+   Message            north   M4     66     0.432 um  x 47.964 to      west to east: ``msg_in_valid``,
+                                                      78.636           ``msg_in_ready``,
+                                                                       ``msg_in_data[63:0]``
+   Clocks, resets     north   M4     40     0.432 um  x 79.068 to      ``core_clk``, ``msg_clk``,
+   and test                                           97.212           ``cfg_clk``, ``core_rst_n``,
+                                                                       ``msg_rst_n``, ``cfg_rst_n``,
+                                                                       ``scan_en``, ``scan_mode``,
+                                                                       ``scan_in[15:0]``,
+                                                                       ``scan_out[15:0]``
+   Register           north   M4     83     0.432 um  x 97.644 to      ``cfg_req``, ``cfg_write``,
+                                                      136.092          ``cfg_ack``, ``cfg_addr[15:0]``,
+                                                                       ``cfg_wdata[31:0]``,
+                                                                       ``cfg_rdata[31:0]``
+   Supplies           over    M7     16+16  10.8 um   y 2.151 to       west to east, k = 0 to 15:
+                      block                           263.529          VDD at x = 5.248 + 10.8 k,
+                                                                       VSS at x = 4.160 + 10.8 k
+   =================  ======  =====  =====  ========  ===============  ====================================
 
-core_clk must arrive at the slice's clock pin so that the slice's own
-insertion delay (350 ps or less at every sink) matches the other seven slices.
-The three clocks are asynchronous, and each reset may be applied alone (see
-the interface document, section 2). Every reset must be low for at least two
-cycles of its clock. In scan shift one 100 MHz scan clock drives all three clock
-pins, and 16 chains run from ``scan_in`` to ``scan_out``.
+Flit pins are 0.5 um long, 24 nm wide on M4 and 32 nm wide on M6. The M4 and
+M6 pins of one edge interleave in a single order, and each bit sits at the
+same height on both edges. North pins are M4 bars 72 nm wide and 0.456 um deep
+on M5 tracks. The supply straps are 0.544 um wide. The three over the
+keep-out's column start at y = 66.168 um. The south edge has no pins.
 
-4 Power
+3 Port timing
+=============
+
+3.1 Budgets
+-----------
+
+The ports are constrained by ``constraints/interfaces.sdc`` with the budgets of
+the specification (section 3), given in the table below. A budget counts from
+the mean clock arrival at the interface's port registers, not from the clock
+pin. Every input is driven by a BUFx4_ASAP7_75t_L, and every output loaded
+with 5 fF (10 fF on the flit outputs).
+
+.. table:: Port budgets
+
+   ==============  ==========  ==============  ===============
+   Interface       Clock       Input min/max   Output min/max
+   ==============  ==========  ==============  ===============
+   Flit input      core_clk    40 / 400 ps
+   Flit output     core_clk                    0 / 500 ps
+   Message         msg_clk     0 / 900 ps      0 / 900 ps
+   Register        cfg_clk     0 / 5 ns        0 / 5 ns
+   Test (shift)    scan_clk    0 / 2.5 ns      0 / 2.5 ns
+   ==============  ==========  ==============  ===============
+
+In mode ``shift`` the flit, message and register budgets apply against
+scan_clk. In mode ``func`` the scan ports are false paths.
+
+3.2 Slack
+---------
+
+The worst slack of each interface is given in the table below. It is taken
+from the per-endpoint slack table of the sign-off timing of f14's database
+with the scaled SRAM checks. The register inputs are 26 endpoints, because
+``cfg_wdata[31:8]`` is not read.
+
+.. table:: Worst port slack, sign-off timing of f14's database with the scaled SRAM checks (ps)
+
+   ===================  =====  =========  =========  =========  =========  ======
+   Interface            Ports  SS setup   SS hold    FF setup   FF hold    Mode
+   ===================  =====  =========  =========  =========  =========  ======
+   Flit input           1,038  372.0      14.5       470.7      10.2       func
+   Flit output          1,038  228.6      72.2       365.0      28.2       func
+   Message input        65     908.5      28.7       969.9      10.1       func
+   ``msg_in_ready``     1      719.1      270.6      872.4      138.2      func
+   Register input       26     4,573.1    32.8       4,632.7    9.8        func
+   Register output      33     4,329.9    270.5      4,507.1    141.3      func
+   ``scan_in``          16     6,918.6    30.1       7,001.8    10.5       shift
+   ``scan_out``         16     6,876.7    95.3       7,001.0    15.4       shift
+   ===================  =====  =========  =========  =========  =========  ======
+
+4 Clocks
+========
+
+Latency is given from the clock pin to each sink, midway between the early and
+the late rising arrival, on the extracted parasitics of the final database. The
+scheduled groups are the macro clock pins, joined to the tree at the latency
+in ``flow/clock_schedule.tcl``, which must be met within 15 ps at SS and FF.
+The same check holds the insertion delay of every core_clk sink to 350 ps and
+the core_clk registers to 80 ps of skew at SS and FF. TT is reported only.
+The register groups hold every flip-flop of their clock (SDFH scan
+flip-flops, DFFASRHQN reset synchronizer stages). The tables are written by ``scripts/clock_table.py`` from
+the tables of ``scripts/check_clocks.tcl`` at SS, TT and FF.
+
+.. include:: clock_groups.rst
+
+The eight slices are copies of one layout, so the same insertion delay
+follows each of their core_clk pins, and the chip balances its tree to the
+eight pins among themselves. To balance a slice against the chip's own
+registers, the chip's tree must reach the core_clk pin earlier than those
+registers by the slice's insertion delay at its registers (the core_clk
+registers row above), and the spread of that row adds to the chip's skew.
+Because the port budgets count from the mean arrival at the port registers,
+a chip path to or from a slice must be timed with the slice's Liberty model,
+or with its netlist and SPEF, which hold the slice's clock latency. The same
+holds for msg_clk and cfg_clk.
+
+5 Resets
+========
+
+Each domain has its own reset, asserted asynchronously and released through a
+two-stage synchronizer. The domain enters reset at once and leaves it at the
+second rising edge of its clock after the port rises. No order is needed
+between the three resets. At power-up all three may be asserted together and
+released in any order. Each reset must be held low for at least two cycles of
+its clock, with the clock running. The resets are listed in the table below,
+with what each does when applied alone (interface document, section 2).
+
+.. table:: Resets
+
+   ==============  =============================  =================================================
+   Reset           Synchronized to                Effect when applied alone
+   ==============  =============================  =================================================
+   ``core_rst_n``  core_clk                       clears the core registers except the FIFO read
+                                                  pointers, drops flits, then clears all 17 core
+                                                  macros in 256 cycles. Register accesses wait and
+                                                  messages stay in the FIFOs until the sweep ends
+   ``msg_rst_n``   msg_clk, and core_clk for the  clears the message register and both FIFOs and
+                   FIFO read sides                sets every GCC channel's discard flag.
+                                                  ``msg_in_ready`` is low until the second msg_clk
+                                                  edge after the release
+   ``cfg_rst_n``   cfg_clk                        clears the register handshake. An access already
+                                                  in flight completes with its acknowledge
+                                                  discarded
+   ==============  =============================  =================================================
+
+Flits sampled up to edge E2 after the core reset's release are dropped, and
+those of edges E3 to E3+255 pass unchanged. Bit 0 of ``STATUS`` reads 1 once
+the sweep has ended. Leaving test mode must be followed by a core reset and a
+message reset.
+
+6 Scan
+======
+
+Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``. Each chain stays on
+one clock tree, so no lockup latch is needed. The chains of run f14 are listed
+in the table below (``flow/scan_stitch.tcl``, cut again by clock leaf by
+``flow/scan_restitch.tcl``).
+
+.. table:: Scan chains of run f14
+
+   ======  ============  ========  ===========
+   Chain   Port bit      Clock     Flip-flops
+   ======  ============  ========  ===========
+   0       0             cfg_clk   89
+   1       1             msg_clk   129
+   2-15    2 to 15       core_clk  945 each
+   ======  ============  ========  ===========
+
+In mode ``shift`` one scan clock of 100 MHz (``constraints/shift.sdc``) drives
+core_clk, msg_clk and cfg_clk, and ``scan_en`` and ``scan_mode`` are held at 1.
+A full load takes 945 shift cycles, 9.45 us. The reset synchronizer stages
+are not scanned. Memory test is not provided. While ``scan_mode`` is high the
+macros' chip and write enables are held low.
+
+7 Power
 =======
 
-The supplies enter on the M7 straps of the block. The static drop within the
-block is analysed with feed points every 20 um along each M7 strap, which stand
-for the chip's vias from its own grid. The drop limit of 3% per rail applies to
-the block alone, measured from those points, so the chip's grid down to the
-M7 straps takes its own share of the chip's total budget on top of it.
+The grid has M1 and M2 rails at the 0.54 um row pitch, M5 straps (0.12 um) and
+M6 straps (0.288 um) at 5.4 um, and M7 straps (0.544 um at 10.8 um) that carry
+the block's VDD and VSS pins (``flow/grid.tcl``). The chip feeds the M7
+straps. The static drop is analysed with a feed point every 20 um along each
+M7 strap (``signoff/power_sources.toml``), 199 points on each net: 13 on each
+of the 13 full-height straps and 10 on each of the three over the keep-out's
+column. The analysis figures are given in the table below.
 
-5 Latency
-=========
+.. table:: Power and static drop of run f14
 
-The latency from flit input to flit output is 8 core_clk cycles, the same for
-every flit, and the output ports are driven straight from registers.
+   ======================================  ===========================  ====================
+   Figure                                  Value                        Source
+   ======================================  ===========================  ====================
+   Macro power, each fakeregfile_128x64    3.0 mW (11 macros)           sign-off
+                                                                        configuration
+   Macro power, each fakeram_256x128       4.0 mW (8 macros)            sign-off
+                                                                        configuration
+   Power at TT on the bench's workload     209.56 mW                    sign-off runs s10,
+                                                                        s12
+   Static drop, VDD                        2.60% (18.2 mV)              sign-off run s12
+   Static drop, VSS                        2.61% (18.3 mV)              sign-off run s12
+   Static drop limit of the block          3% of 0.70 V (21 mV) a rail  sign-off
+                                                                        configuration
+   ======================================  ===========================  ====================
+
+The limit applies to the block alone, measured from the feed points. The
+analysis holds every feed point at the nominal supply, so the chip's grid down
+to the M7 straps must keep its own drop within the chip's total budget less
+the block's 3%.
+
+8 Keep-out and abutment
+=======================
+
+The south-east corner (x 141.318 to 176.688 um, y 0 to 66.420 um in run f14)
+is kept free of cells and signal wiring for the chip's process and voltage
+monitor and its sense wires, which the chip routes through it. It is a
+placement blockage and a routing blockage on M1 to M7. Only the supply straps
+over its column enter it, by 0.25 um at its north edge (the M7 straps start at
+y = 66.168 um). Note that the LEF abstract obstructs M1 to M7 over the whole
+outline, keep-out included, so the keep-out must be taken from this section.
+
+The south edge has no pins, and the next slice abuts it. The rows and rails
+stop 2.16 um inside the die. Signal wiring of run f14 runs in that margin
+between x = 24.4 and 130.2 um, on M2 to M7, down to 37 nm from the edge
+(on M5). Because the block's design rule check stops at its own outline,
+the abutted edge must be checked with the neighbouring slice in place.
+
+9 Estimates
+===========
+
+The SRAM macros have a typical Liberty view only, scaled to each corner by
+derates (specification, section 3). Every figure that rests on that view is an
+estimate, as listed in the table below.
+
+.. table:: Figures that are estimates
+
+   ==============================  ==========================================================
+   Figure                          Dependence on the typical-only SRAM view
+   ==============================  ==========================================================
+   Setup and hold slack            macro delays and checks derated from the typical view
+   Port slack (section 3.2)        counted among the estimates by the specification
+   Block Liberty models            macro arcs and checks inside the models
+   Power and static drop           macro power known at the typical corner only, and the
+                                   drop follows from the power
+   ==============================  ==========================================================
+
+Note that the interface paths of run f14 contain no macro, so their slack
+does not move with the SRAM view. The clock latency and insertion delay
+(section 4) rest on the standard-cell views of each corner only, since no
+clock path passes through a macro.
