@@ -71,8 +71,9 @@ as written. They are listed in the table below.
          of the same context word in a 1R1W macro                          a cycle; the wrapper asserts against a same-word    appends on one ODU at once);
                                                                            read and write                                      wrapper assertion in every run
    C4    a 10% derate on typical macro timing understates the    high      macro delays scaled by 1.3 at SS and 0.77 at FF     ``signoff run --only timing``
-         SS and FF corners, hiding a 44 ps setup and a 28 ps               before the 5% OCV derate                            (sdc and slack at both corners)
-         hold miss
+         SS and FF corners, hiding a 44 ps setup and a 28 ps               before the 5% OCV derate; macro setup and hold      (sdc and slack at both corners)
+         hold miss                                                         checks scaled with them (68.25 ps at SS, no
+                                                                           credit below 50 ps at FF)
    C5    after a core reset between row 1 and row 4, APS bytes   medium    a phase-valid bit in the context, cleared by the    ``core_reset`` (APS bytes pass
          go out in another level's frame                                   sweep, set by the row-1 write-back                  until row 1 is processed)
    C6    a dropped message that ends a frame makes the engine    medium    the discard ends at the next frame-start message,   ``gcc`` (a whole frame, then a

@@ -6,7 +6,7 @@
 # a stage and whose variables (B, OPENROAD, FLOW_TCL, SDC) it shares.
 
 .PHONY: cts route eco final views backend-checks check-clocks check-cells check-sims \
-        power-sources layout-picture
+        power-sources layout-picture clock-table worst-paths overview-picture
 
 # ============================================================================
 # Stages
@@ -44,8 +44,10 @@ layout-picture: $(B)/final/ohp_slice.odb
 # Views
 # ============================================================================
 
-# One session a corner, so that each Liberty model holds its own corner only
+# One session a corner and mode, so that each Liberty model holds its own
+# corner only. The shift sessions read the SPEF of the func session.
 VIEW_CORNERS := SS TT FF
+SHIFT_CORNERS := SS FF
 view_role_SS := slow
 view_role_TT := typical
 view_role_FF := fast
@@ -54,13 +56,43 @@ $(B)/views/ohp_slice_%.lib: $(B)/final/ohp_slice.odb flow/views.tcl $(FLOW_TCL) 
 	@mkdir -p $(B)/views $(B)/logs
 	VIEW_CORNER=$(view_role_$*) $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/views_$*.log | \
 	  { grep -E '^(==|\[(WARNING|ERROR)|Error|worst|views)' || true; }
+	test -s $@
 
-$(B)/views/ohp_slice_shift.sdc: $(B)/final/ohp_slice.odb flow/views.tcl $(FLOW_TCL) $(SDC)
-	@mkdir -p $(B)/views $(B)/logs
-	VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/views_shift.log | \
-	  { grep -E '^(==|\[(WARNING|ERROR)|Error|wrote)' || true; }
+$(B)/views/ohp_slice_shift_%.lib: $(B)/views/ohp_slice_%.lib
+	VIEW_CORNER=$(view_role_$*) VIEW_MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/views_shift_$*.log | \
+	  { grep -E '^(==|\[(WARNING|ERROR)|Error|worst|views)' || true; }
+	test -s $@
 
-views: $(foreach corner,$(VIEW_CORNERS),$(B)/views/ohp_slice_$(corner).lib) $(B)/views/ohp_slice_shift.sdc
+$(B)/views/ohp_slice_shift.sdc: $(B)/views/ohp_slice_shift_SS.lib
+	test -s $@
+
+views: $(foreach corner,$(VIEW_CORNERS),$(B)/views/ohp_slice_$(corner).lib) \
+       $(foreach corner,$(SHIFT_CORNERS),$(B)/views/ohp_slice_shift_$(corner).lib) \
+       $(B)/views/ohp_slice_shift.sdc
+
+# Read-back of the views by KLayout and OpenSTA, and the timing models' port
+# arcs against the block's own. The views are checked as found, so a missing
+# view fails here rather than being built.
+STA := sta -no_init -no_splash -exit
+
+.PHONY: check-views
+check-views:
+	@mkdir -p $(B)/logs $(B)/reports
+	$(PYTHON) scripts/check_views.py --gds $(B)/final/ohp_slice.gds --lef $(B)/views/ohp_slice.lef \
+	  --def $(B)/final/ohp_slice.def --netlist $(B)/views/ohp_slice.v 2>&1 | tee $(B)/logs/check_views_layout.log
+	$(foreach corner,$(VIEW_CORNERS),$(call view_check,func,$(corner)))
+	$(foreach corner,$(SHIFT_CORNERS),$(call view_check,shift,$(corner)))
+	@echo "check-views: every view read back and every model arc within tolerance"
+
+define view_check
+	CHECK_MODE=$(1) CHECK_CORNER=$(view_role_$(2)) $(OPENROAD) scripts/port_timing.tcl 2>&1 | \
+	  tee $(B)/logs/port_timing_$(1)_$(2).log | { grep -E '^(port timing|\[ERROR|Error)' || true; }
+	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_STEP=netlist $(STA) scripts/check_views.tcl 2>&1 | \
+	  tee $(B)/logs/check_views_netlist_$(1)_$(2).log | grep -E '^(netlist|spef|sdc|FAIL|Error|check_views)'
+	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_STEP=model $(STA) scripts/check_views.tcl 2>&1 | \
+	  tee $(B)/logs/check_views_model_$(1)_$(2).log | grep -v '^Warning'
+
+endef
 
 # ============================================================================
 # Checks
@@ -72,6 +104,7 @@ CLOCK_DB ?= $(B)/final/ohp_slice.odb
 check-clocks: $(CLOCK_DB)
 	CHECK_DB=$(CLOCK_DB) CHECK_CORNER=slow $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(B)/logs/check_clocks_SS.log | grep -v '^\[INFO'
 	CHECK_DB=$(CLOCK_DB) CHECK_CORNER=fast $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(B)/logs/check_clocks_FF.log | grep -v '^\[INFO'
+	CHECK_DB=$(CLOCK_DB) CHECK_CORNER=typical $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(B)/logs/check_clocks_TT.log | grep -v '^\[INFO'
 
 check-cells: $(CLOCK_DB)
 	CHECK_DB=$(CLOCK_DB) $(OPENROAD) scripts/check_hold_buffers.tcl 2>&1 | grep -v '^\[INFO'
@@ -82,6 +115,29 @@ check-sims: $(B)/final/ohp_slice.odb $(B)/synth/ohp_slice.v
 	scripts/xprop_sim $(B)/synth/ohp_slice.v
 
 backend-checks: check-clocks check-cells check-sims
+
+# ============================================================================
+# Records
+# ============================================================================
+
+# Clock group tables of the integration notes, from the clock check's tables
+# at SS, TT and FF; RUN names the run that built the database
+clock-table: check-clocks
+	$(if $(RUN),,$(error RUN names the run, for example make clock-table RUN=f15))
+	$(PYTHON) scripts/clock_table.py --run $(RUN) --reports $(B)/reports --output doc/clock_groups.rst
+
+# Five worst setup paths at SS and hold paths at FF of each mode, by class,
+# from the timing reports of the last sign-off run
+SIGNOFF_TIMING ?= build/signoff/ohp_slice/timing
+worst-paths:
+	@test -d $(SIGNOFF_TIMING) || { echo "no $(SIGNOFF_TIMING): run make signoff" >&2; exit 1; }
+	$(PYTHON) scripts/worst_paths.py --excerpt $(SIGNOFF_TIMING)
+
+# Picture of the final placement: macros, keep-out, pins and cell density
+overview-picture:
+	@test -f $(B)/final/ohp_slice.def || { echo "no $(B)/final/ohp_slice.def: run make final" >&2; exit 1; }
+	$(PYTHON) flow/overview_picture.py $(B)/final/ohp_slice.def $(B)/final/ohp_slice_overview.png \
+	  $$($(OPENROAD) flow/lef_list.tcl | tail -n 1)
 
 # Feed points of the M7 straps for sign-off's IR drop, written to the
 # committed fragment that the sign-off configuration includes

@@ -4,12 +4,14 @@
 
 # VIEW_CORNER (slow, typical or fast) picks the corner of the Liberty model
 # and the SPEF. With several corners loaded, the fast model would get the
-# slow clock-to-output, so make runs this script once a corner.
-# VIEW_MODE=shift writes only the shift mode's SDC.
+# slow clock-to-output, so make runs this script once a corner and mode.
+# VIEW_MODE=shift writes the shift mode's model (ohp_slice_shift_SS.lib) and,
+# at the slow corner, its SDC. It reads the SPEF of the func session.
 
 source flow/open.tcl
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
 set mode   [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+if {$mode ni {func shift}} { error "VIEW_MODE $mode is not func or shift" }
 set suffix [dict get $corner_suffix $corner]
 stage_start views_${mode}_$suffix
 
@@ -24,22 +26,20 @@ file mkdir $view_dir
 # ============================================================================
 
 # The kit has one set of extraction rules, used at every corner.
-read_constraints constraints/$mode.sdc
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef_file $view_dir/ohp_slice_$suffix.spef
-write_spef $spef_file
+if {$mode eq "func"} {
+    read_constraints constraints/$mode.sdc
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef_file
+}
 read_spef $spef_file
 
 # With the tree built, the port budgets move to the mean clock arrival.
 set ::clock_tree_built 1
 read_constraints constraints/$mode.sdc
 
-if {$mode eq "shift" || $corner eq "slow"} {
+if {$corner eq "slow"} {
     write_sdc -no_timestamp $view_dir/ohp_slice_$mode.sdc
-}
-if {$mode eq "shift"} {
-    puts "wrote ohp_slice_shift.sdc"
-    exit
 }
 
 # ============================================================================
@@ -50,7 +50,14 @@ if {$mode eq "shift"} {
 # would count the SDC's driving cell into every arc and the integration adds
 # its own drivers.
 set_drive 0 [all_inputs]
-write_timing_model -library_name ohp_slice_$suffix -cell_name ohp_slice $view_dir/ohp_slice_$suffix.lib
+
+# The SDC's timing queries reduce the SPEF with its port loads in place, and
+# write_timing_model would then count the load twice in every clock-to-output
+# table, so the loads are cleared and the SPEF is read again.
+set_load 0 [all_outputs]
+read_spef $spef_file
+set model_name [expr {$mode eq "func" ? "ohp_slice_$suffix" : "ohp_slice_${mode}_$suffix"}]
+write_timing_model -library_name $model_name -cell_name ohp_slice $view_dir/$model_name.lib
 report_worst_slack -max
 report_worst_slack -min
 
@@ -58,9 +65,59 @@ report_worst_slack -min
 # Corner-free views
 # ============================================================================
 
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/ohp_slice.lef
+if {$mode eq "func" && $corner eq "slow"} {
+    set lef_file $view_dir/ohp_slice.lef
+    write_abstract_lef -bloat_occupied_layers $lef_file
+
+    # Keep-out in the abstract
+    # write_abstract_lef obstructs the whole outline on every layer. The
+    # keep-out (the placement blockage) is opened on every layer, because the
+    # chip places its process and voltage monitor there and routes its sense
+    # wiring through it. The M7 strap ends that reach 0.25 um into the
+    # keep-out stay whole in their PIN shapes, so the abstract shows the metal
+    # that the GDS holds.
+    set block [ord::get_db_block]
+    set blockages [$block getBlockages]
+    if {[llength $blockages] != 1} { error "[llength $blockages] placement blockages, expected the keep-out only" }
+    set keepout [[lindex $blockages 0] getBBox]
+    set die [$block getDieArea]
+    set units [$block getDbUnitsPerMicron]
+    set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    lassign $die_box die_left die_bottom die_right die_top
+    lassign [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]] left bottom right top
+    set open_rects {}
+    foreach rect [list [list $die_left $die_bottom $left $die_top] \
+                      [list $right $die_bottom $die_right $die_top] \
+                      [list $left $die_bottom $right $bottom] \
+                      [list $left $top $right $die_top]] {
+        lassign $rect x0 y0 x1 y1
+        if {$x1 <= $x0 || $y1 <= $y0} continue
+        lappend open_rects "     RECT  [join [lmap value $rect { format %.3f [expr {double($value) / $units}] }]] ;"
+    }
+
+    set channel [open $lef_file]
+    set lef [read $channel]
+    close $channel
+    if {![regexp -indices {\n  OBS\n(.*?)\n  END\n} $lef -> section]} { error "no OBS section in $lef_file" }
+    set obstruction [string range $lef {*}$section]
+    set layers [regexp -all -inline {LAYER \S+ ;} $obstruction]
+    set outline_rects [regexp -all -inline {RECT[^;]*;} $obstruction]
+    set outline [join [lmap value $die_box { format %.3f [expr {double($value) / $units}] }]]
+    foreach rect $outline_rects {
+        if {[join [lmap value [lrange $rect 1 4] { format %.3f $value }]] ne $outline} {
+            error "OBS rectangle $rect of $lef_file is not the outline $outline"
+        }
+    }
+    if {![llength $layers] || [llength $layers] != [llength $outline_rects]} {
+        error "OBS section of $lef_file does not hold one outline rectangle a layer"
+    }
+    set rewritten [join [lmap layer $layers { join [concat [list "    $layer"] $open_rects] \n }] \n]
+    set channel [open $lef_file w]
+    puts -nonewline $channel [string replace $lef {*}$section $rewritten]
+    close $channel
+    puts "abstract: keep-out [join [lmap value [list $left $bottom $right $top] { format %.3f [expr {double($value) / $units}] }]] um opened on [llength $layers] OBS layers"
+
     set fill_and_taps [concat $tap_cell {*}[lmap tag $vt_tags { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
     write_verilog -remove_cells $fill_and_taps $view_dir/ohp_slice.v
 }
-puts "views for $suffix written to $view_dir"
+puts "views for $mode $suffix written to $view_dir"
