@@ -21,14 +21,11 @@ table names its own, so that a later run can replace it.
    ===============================  ==========================================================
    Source                           Content
    ===============================  ==========================================================
-   run f14's final database         layout, views, pins and clock latency
-                                    (``scripts/check_clocks.tcl`` at SS, TT and FF)
-   sign-off run s10                 sign-off of run f14's database
-   sign-off run s12                 sign-off of the same database with the release bars,
-                                    every figure equal to run s10's
-   sign-off timing of f14's         sign-off's timing check of run f14's database with the
-   database with the scaled SRAM    current constraints, in which the SRAM setup and hold
-   checks                           checks are scaled to the corner
+   run f15's final database         layout, views, pins and clock latency
+                                    (``scripts/check_clocks.tcl`` at SS, TT and FF) and the
+                                    read-back of the views (``make check-views``)
+   sign-off run s13                 sign-off of run f15's database, with the SRAM setup and
+                                    hold checks scaled to the corner
    ===============================  ==========================================================
 
 1 Views
@@ -47,7 +44,7 @@ final database, and ``make final`` writes the GDS and DEF under
                              platform has no layout for them
    ohp_slice.lef             abstract, CLASS BLOCK, 176.688 x 265.68 um. Signal pins on M4 and
                              M6, VDD and VSS pins on the M7 straps, M1 to M7 obstructed over
-                             the whole outline
+                             the outline less the keep-out
    ohp_slice_SS.lib          mode ``func`` timing model at SS (0.63 V, 100 C)
    ohp_slice_TT.lib          mode ``func`` timing model at TT (0.70 V, 25 C)
    ohp_slice_FF.lib          mode ``func`` timing model at FF (0.77 V, 0 C)
@@ -65,18 +62,46 @@ Each timing model is written in an OpenROAD session that holds only its own
 corner, so the fast model carries the fast clock-to-output delays. The models
 are written with ideal input drivers, because the chip adds its own drivers.
 The kit has one set of extraction rules, so the three SPEF files hold the same
-values. ``make check-views`` reads every view back.
+values.
+
+``make check-views`` reads every view back: the GDS and LEF in KLayout, the
+Liberty models, the netlist with each SPEF and the SDC of each mode in
+OpenSTA. It also compares three port arcs of each interface in every model
+with the block's own timing. ``write_timing_model`` sets the SDC's derates
+aside, so the models hold the block's timing without the 5% variation
+derate and the SRAM derates. They match the block timed without derates
+within 0.01 ps on setup and hold and within 0.8 ps on clock-to-output. The
+block's own derated timing is more pessimistic, by the amounts in the table
+below (run f15, model less derated block, ps). The chip must add the
+variation derate to the slice's instance, or time the paths across the
+slice's pins flat with its netlist and SPEF.
+
+.. table:: Models against the block's derated timing, run f15 (ps)
+
+   ================================  =================  =================  =================
+   Arc                               SS                 TT                 FF
+   ================================  =================  =================  =================
+   Flit input hold                   -21.6 to -15.7     -17.2 to -12.5     -14.9 to -10.9
+   Flit input setup                  -20.9 to -14.8     -16.5 to -11.9     -14.2 to -10.4
+   Flit output clock to output       -21.6 to -20.5     -16.9 to -16.0     -14.4 to -13.6
+   Message hold                      -9.3 to -7.6       -7.0 to -5.6       -5.8 to -4.6
+   Message setup                     -9.0 to -7.4       -6.5 to -5.3       -5.5 to -4.3
+   msg_in_ready clock to output      -21.0 to -21.0     -15.1 to -15.1     -11.8 to -11.8
+   Register input hold               -7.9 to -7.1       -5.9 to -5.3       -4.9 to -4.3
+   Register input setup              -7.7 to -6.5       -5.6 to -5.0       -4.7 to -4.2
+   Register output clock to output   -21.0 to -20.6     -15.1 to -14.8     -11.9 to -11.6
+   ================================  =================  =================  =================
 
 2 Pins
 ======
 
-The pins of run f14's final DEF are listed by interface in the table below.
+The pins of run f15's final DEF are listed by interface in the table below.
 Positions are pin centres in um from the south-west corner of the block.
 Buses are placed from the most significant bit. The pitch is the smallest
 distance between pins of one layer. Pins skip the tracks taken by supply
 straps, so some gaps are larger.
 
-.. table:: Pins of run f14
+.. table:: Pins of run f15
 
    =================  ======  =====  =====  ========  ===============  ====================================
    Interface          Edge    Layer  Count  Pitch     Span             Order
@@ -142,23 +167,22 @@ scan_clk. In mode ``func`` the scan ports are false paths.
 ---------
 
 The worst slack of each interface is given in the table below. It is taken
-from the per-endpoint slack table of the sign-off timing of f14's database
-with the scaled SRAM checks. The register inputs are 26 endpoints, because
+from the per-endpoint slack table of sign-off run s13. The register inputs are 26 endpoints, because
 ``cfg_wdata[31:8]`` is not read.
 
-.. table:: Worst port slack, sign-off timing of f14's database with the scaled SRAM checks (ps)
+.. table:: Worst port slack, sign-off run s13 (ps)
 
    ===================  =====  =========  =========  =========  =========  ======
    Interface            Ports  SS setup   SS hold    FF setup   FF hold    Mode
    ===================  =====  =========  =========  =========  =========  ======
-   Flit input           1,038  372.0      14.5       470.7      10.2       func
-   Flit output          1,038  228.6      72.2       365.0      28.2       func
-   Message input        65     908.5      28.7       969.9      10.1       func
-   ``msg_in_ready``     1      719.1      270.6      872.4      138.2      func
-   Register input       26     4,573.1    32.8       4,632.7    9.8        func
-   Register output      33     4,329.9    270.5      4,507.1    141.3      func
-   ``scan_in``          16     6,918.6    30.1       7,001.8    10.5       shift
-   ``scan_out``         16     6,876.7    95.3       7,001.0    15.4       shift
+   Flit input           1,038  340.4      15.6       467.0      12.0       func
+   Flit output          1,038  238.9      73.8       350.0      25.2       func
+   Message input        65     908.1      25.1       967.6      9.8        func
+   ``msg_in_ready``     1      697.6      288.0      865.8      144.4      func
+   Register input       26     4,572.0    31.6       4,632.5    10.0       func
+   Register output      33     4,340.1    283.0      4,509.4    149.9      func
+   ``scan_in``          16     6,903.3    39.8       6,991.1    14.8       shift
+   ``scan_out``         16     6,893.9    94.8       7,015.2    17.2       shift
    ===================  =====  =========  =========  =========  =========  ======
 
 4 Clocks
@@ -225,11 +249,11 @@ message reset.
 ======
 
 Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``. Each chain stays on
-one clock tree, so no lockup latch is needed. The chains of run f14 are listed
+one clock tree, so no lockup latch is needed. The chains of run f15 are listed
 in the table below (``flow/scan_stitch.tcl``, cut again by clock leaf by
 ``flow/scan_restitch.tcl``).
 
-.. table:: Scan chains of run f14
+.. table:: Scan chains of run f15
 
    ======  ============  ========  ===========
    Chain   Port bit      Clock     Flip-flops
@@ -256,7 +280,7 @@ M7 strap (``signoff/power_sources.toml``), 199 points on each net: 13 on each
 of the 13 full-height straps and 10 on each of the three over the keep-out's
 column. The analysis figures are given in the table below.
 
-.. table:: Power and static drop of run f14
+.. table:: Power and static drop of run f15
 
    ======================================  ===========================  ====================
    Figure                                  Value                        Source
@@ -265,10 +289,9 @@ column. The analysis figures are given in the table below.
                                                                         configuration
    Macro power, each fakeram_256x128       4.0 mW (8 macros)            sign-off
                                                                         configuration
-   Power at TT on the bench's workload     209.56 mW                    sign-off runs s10,
-                                                                        s12
-   Static drop, VDD                        2.60% (18.2 mV)              sign-off run s12
-   Static drop, VSS                        2.61% (18.3 mV)              sign-off run s12
+   Power at TT on the bench's workload     209.78 mW                    sign-off run s13
+   Static drop, VDD                        2.60% (18.2 mV)              sign-off run s13
+   Static drop, VSS                        2.61% (18.3 mV)              sign-off run s13
    Static drop limit of the block          3% of 0.70 V (21 mV) a rail  sign-off
                                                                         configuration
    ======================================  ===========================  ====================
@@ -281,18 +304,20 @@ the block's 3%.
 8 Keep-out and abutment
 =======================
 
-The south-east corner (x 141.318 to 176.688 um, y 0 to 66.420 um in run f14)
+The south-east corner (x 141.318 to 176.688 um, y 0 to 66.420 um in run f15)
 is kept free of cells and signal wiring for the chip's process and voltage
 monitor and its sense wires, which the chip routes through it. It is a
 placement blockage and a routing blockage on M1 to M7. Only the supply straps
 over its column enter it, by 0.25 um at its north edge (the M7 straps start at
-y = 66.168 um). Note that the LEF abstract obstructs M1 to M7 over the whole
-outline, keep-out included, so the keep-out must be taken from this section.
+y = 66.168 um). The LEF abstract leaves the keep-out free of obstruction on
+every layer and shows those strap ends as parts of the supply pins, so a
+chip router keeps its sense wires 0.25 um clear of the keep-out's north
+edge on M7 where they cross the straps' columns.
 
 The south edge has no pins, and the next slice abuts it. The rows and rails
-stop 2.16 um inside the die. Signal wiring of run f14 runs in that margin
-between x = 24.4 and 130.2 um, on M2 to M7, down to 37 nm from the edge
-(on M5). Because the block's design rule check stops at its own outline,
+stop 2.16 um inside the die. Signal wiring of run f15 runs in that margin
+between x = 24.4 and 130.8 um, on M2 to M7, with wire centre lines down to
+0.06 um from the edge (final DEF). Because the block's design rule check stops at its own outline,
 the abutted edge must be checked with the neighbouring slice in place.
 
 9 Estimates
@@ -314,7 +339,7 @@ estimate, as listed in the table below.
                                    drop follows from the power
    ==============================  ==========================================================
 
-Note that the interface paths of run f14 contain no macro, so their slack
+Note that the interface paths of run f15 contain no macro, so their slack
 does not move with the SRAM view. The clock latency and insertion delay
 (section 4) rest on the standard-cell views of each corner only, since no
 clock path passes through a macro.

@@ -295,6 +295,26 @@ view and is an estimate.
      - 0 (router and sign-off)
      - 9,850
      - f14_release.rst
+   * - f15
+     - 3cecf44
+     - clean checkout through sign-off, SRAM checks scaled to the corner
+     - +14.5
+     - 0
+     - +3.9
+     - 0
+     - 0 (router and sign-off)
+     - 9,894
+     - f15_closure.rst
+
+Row f15 gives sign-off's figures of run s13 on its final database
+(f15_closure.rst): ``make signoff`` in a fresh clone of the commit that
+scales the SRAMs' setup and hold checks to the corner (68.25 ps at SS,
+52.5 ps at FF). Setup and hold passed in both modes, but s13 ended
+SIGNOFF FAIL on its clocks check (core_clk port skew 56.6 ps at FF and
+51.0 ps at TT, clock slew 70.8 ps at one pin at TT), and the own clock
+check failed (FIFO write join at 105.5 ps at SS, register skew 80.4 ps at
+FF). The causes lie in the routed clock tree; the misses stand in
+``signoff/pending``.
 
 Rows f13 and f14 give sign-off's figures of runs s9 and s10 on their final
 databases. In f13 every shift session holds the scan enable on the

@@ -7,54 +7,58 @@ GCC2 HDLC channels of up to 512 ODUs, and delivers every flit 8 cycles later.
 It is built flat in ASAP7 with 19 SRAM macros and about 50,000 cells, by the
 Yosys and OpenROAD Tcl flow in `flow/`.
 
-<img src="runs/routed.png" width="260" alt="Routed ohp_slice, wires on M4 (blue), M5 (green), M6 (orange) and M7 (red): APS and GCC macros in the centre, context and BIP macros along the south edge, keep-out in the south-east corner">
+<img src="runs/overview.png" width="300" alt="Final placement of ohp_slice in run f15, cell density per 4 um bin from white (0) to dark red (100%): GCC and APS macros in the centre, eight context (CTX) macros and the BIP macro along the south edge, two message FIFO (MSG) macros in the north-west corner, hatched keep-out in the south-east corner, flit input pins on the west edge and flit output pins on the east edge (M4 blue, M6 orange), and register, message, clock and scan pins on the north edge">
 
-The design is **signed off**: in run f14, `make signoff` in a fresh clone
-ran every stage from synthesis to the GDS, and its sign-off run s10 on
-the final database ended `SIGNOFF PASS` in both modes at SS, TT and FF;
-every own check passes (`runs/f14_release.rst`). Sign-off run s11 repeated
-the whole sign-off and the own checks on the same database with the bench
-of commit `b524dec`, and passed with every figure equal to s10's
-(`runs/s11_bench_full_drop.rst`). Run s12 passed sign-off with the release
-bars on the same database, and thirty more draws of the DRC windows found
-no judged marker (`runs/s12_release_drc_draws.rst`).
+The design is **not signed off** at this commit. Run f15, `make signoff`
+in a fresh clone of commit `9f0f659` with the SRAMs' setup and hold checks
+scaled to the corner, built the GDS, and its sign-off run s13 ended
+`SIGNOFF FAIL` on the clocks check alone: core_clk port skew is 56.6 ps at
+FF and 51.0 ps at TT against 50 ps, and one clock pin sees 70.8 ps of slew
+at TT against 60 ps. The own clock check fails too, with a FIFO write join
+2.5 ps outside its window at SS and 80.4 ps of register skew at FF. Every
+other check of the command and every other own check passes. The misses,
+their figures and causes stand in `signoff/pending` and in
+`runs/f15_closure.rst`. Run f14, with the macro checks at their typical
+50 ps, had passed sign-off (runs s10 to s12).
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). Run f14 ran
-`make signoff` on commit `65cffad`, whose flow scripts, constraints and RTL
-(frozen at commit `dfecb93`) are those of this commit. Sign-off figures are
-run s11's on f14's final database, made by `make signoff` on commit
-`b524dec` (this commit's testbench), which rebuilt no stage; they equal run
-s10's.
+Each figure names the run that made it (records in `runs/`). Run f15 ran
+`make signoff` on commit `9f0f659`, whose flow scripts, constraints and RTL
+(frozen at commit `dfecb93`) are those of this commit; sign-off run s13 is
+its sign-off. Setup, hold, port timing, power and the block's Liberty
+models rest on the SRAMs' typical-only Liberty view, scaled to each corner
+(`doc/specification.rst`, section 3), and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 flit per cycle | 1.000 | s11 bench `workload` |
-| Latency | at most 12 cycles, the same for every flit | 8, spread 0 | s11 bench, all twelve runs |
-| Size | about 50,000 cells | 49,990 synthesized, 67,437 in the final database (macros, taps and fill left out) | f14 |
-| Starting utilization | 52% | 51.7% | f14 floorplan |
-| Outline | 1.5 times as tall as wide | 176.688 x 265.680 um (1.504), 46,942 um2 | f14 floorplan |
-| Flit pins | M4 and M6, west in, east out | 634 on M4, 404 on M6 each edge | f14 |
-| Setup, SS | no negative slack | +12.9 ps (func); shift +4,373.5 ps; TT +254.5 ps | s11 |
-| Hold, FF | no negative slack | +4.9 ps (func and shift); SS +13.0 ps, TT +12.5 ps | s11 |
-| Insertion delay, skew (routed) | 350 ps, 80 ps | 319.0 ps; skew 74.9 ps at SS (244.0 to 319.0 ps) and 67.3 ps at FF | f14, `scripts/check_clocks.tcl` |
-| Scheduled latency (routed) | within 15 ps at SS and FF | every group at both corners; core_clk joins 7.0 ps before to 7.0 ps after, FIFO write joins up to 13.5 ps after, at SS | f14 |
-| Hold buffers | under 10% of cell area | 10,068, 7.45% (734.0 um2) | f14 final database |
-| SLVT share | at most 32% of cells | 8.12% | f14 final database |
-| Detailed routing | no violation | none (router and sign-off) | s11 |
-| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | s11 |
-| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 90.0% | s11 |
-| Scan shift | every chain | 16 chains pass on the final netlist | f14, `scripts/scan_shift_sim` |
-| Four-state reset | no unknown control output | passes on the synthesized netlist | f14, `scripts/xprop_sim` |
-| Equivalence, structure, crossings, LVS | pass | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | s11 |
-| Gate-level runs on the final netlist | pass | pass | s11 |
-| DRC | clean | no judged marker on 98 of 486 windows (41,442 markers in 15 rules that stock blocks break too are not judged); none on 388 windows reached by 31 draws, 362 of the 389 that hold a standard cell | s11; s12 |
-| Clock slew, port skew | 60 ps at TT; 50 ps | 41.5 ps; core_clk 39.6 ps at SS, 42.2 ps at TT, 45.2 ps at FF | s11 |
-| Slew | Liberty and SDC limits | no pin over | s11 |
-| Static IR drop | 3% per rail | 2.61% | s11, feed points every 20 um on the M7 straps |
-| Power | (reported) | 209.6 mW at TT on the bench's workload | s11 |
-| Release bars | nothing open, figures as recorded | `SIGNOFF PASS`, 29 checks, every figure of `runs/signoff.csv` measured again and equal | s12 |
+| Throughput | 1 flit per cycle | 1.000 | s13 bench `workload` |
+| Latency | at most 12 cycles, the same for every flit | 8, spread 0 | s13 bench, all twelve runs |
+| Size | about 50,000 cells | 49,971 synthesized (+19 macros), 68,136 in the final database (macros, taps and fill left out) | f15 |
+| Starting utilization | 52% | 51.7% | f14 floorplan, the same outline in f15 |
+| Outline | 46,943 um2 at most, 1.5 times as tall as wide | 176.688 x 265.680 um (1.504), 46,942 um2 | s13 `goals` |
+| Flit pins | M4 and M6, west in, east out | 634 on M4, 404 on M6 each edge | f15 |
+| Setup, SS (estimate) | no negative slack | +14.5 ps (func); shift +4,353.9 ps; TT +257.0 ps | s13 |
+| Hold, FF (estimate) | no negative slack | +3.9 ps (func and shift); SS +15.6 ps (func), +13.8 ps (shift) | s13 |
+| SRAM checks (estimate) | scaled to the corner | 68.25 ps setup and hold at SS, 52.5 ps at FF; worst macro input +59.6 ps setup at SS, +4.4 ps hold at FF | s13 |
+| Insertion delay, skew (routed) | 350 ps, 80 ps | 329.3 ps; skew 74.5 ps at SS (254.8 to 329.3 ps), **80.4 ps at FF** | f15, `scripts/check_clocks.tcl` |
+| Scheduled latency (routed) | within 15 ps at SS and FF | every group at FF; at SS every group but the FIFO write join at **105.5 ps** against 88 +/- 15 ps | f15 |
+| Hold buffers | under 10% of cell area | 10,290, 7.58% (750.1 um2); delay pipe 3.67%, scan 1.06%, flit ports 0.97% | f15 final database |
+| SLVT share | at most 32% of cells | 8.68% | f15 final database |
+| Detailed routing | no violation | none (router and sign-off) | s13 |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | s13 |
+| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 90.0% | s13 |
+| Scan shift | every chain | 16 chains pass on the final netlist | f15, `scripts/scan_shift_sim` |
+| Four-state reset | no unknown control output | passes on the synthesized netlist | f15, `scripts/xprop_sim` |
+| Equivalence, structure, crossings, LVS | pass | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | s13 |
+| Gate-level runs on the final netlist | pass | pass | s13 |
+| DRC | clean | no judged marker (41,577 markers in rules that stock blocks break too are not judged) | s13 |
+| Clock slew | 60 ps at TT | **70.8 ps** at one pin (`flit_out_valid`) | s13 |
+| Port skew | 50 ps | core_clk **56.6 ps at FF**, **51.0 ps at TT** | s13 |
+| Slew | Liberty and SDC limits | no pin over | s13 |
+| Static IR drop (estimate) | 3% per rail | 2.61% | s13, feed points every 20 um on the M7 straps |
+| Power (estimate) | (reported) | 209.8 mW at TT on the bench's workload | s13 |
+| Release bars | nothing open, figures as recorded | not run: the clocks check fails | |
 
 ## Layout of the repository
 
@@ -65,7 +69,7 @@ s10's.
 | `tb/` | self-checking testbench and reference model |
 | `constraints/` | SDC of modes `func` and `shift`, by clock and interface |
 | `flow/` | one Yosys or OpenROAD script per stage, driven by the Makefile |
-| `scripts/` | own checks: floorplan, clocks, hold buffers, Vt mix, scan shift, four-state reset; the count of DRC windows drawn |
+| `scripts/` | own checks: floorplan, clocks, hold buffers by path class, Vt mix, scan shift, four-state reset, read-back of the hand-off views; records: clock group table, worst paths by class |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review, verification, integration notes |
 | `runs/` | runs table, run records and pictures |
@@ -84,11 +88,17 @@ It runs sign-off's lock, design, bench, coverage and mutant checks on the RTL
 and then the flow through detailed placement, the floorplan check and
 `signoff run --early` on the placed database. `make bench` and `make bench-384`
 run the testbench at 512 and 384 contexts, and `make signoff` builds the GDS
-and runs the whole sign-off with the own checks. On the database that it
-built, `make release` runs sign-off with the release bars, and `make
-drc-draws` runs sign-off's drc check on thirty more draws of the die's 10 um
-windows (`DRC_SEEDS`) and counts the windows covered
-(`scripts/drc_windows.py`, which judges nothing).
+and the hand-off views and runs the whole sign-off with the own checks. On
+the database that it built:
+
+| Target | What it does |
+|---|---|
+| `make release` | sign-off with the release bars: nothing may be open, and the figures are held to `runs/signoff.csv` |
+| `make views` | GDS, LEF abstract, Liberty models of mode `func` at SS, TT and FF and of mode `shift` at SS and FF, netlist, SPEF per corner, SDC of both modes (`build/flow/views`) |
+| `make check-views` | reads every view back (KLayout for the GDS and LEF, OpenSTA for the rest) and holds three port arcs of each interface in every model to the block's own timing |
+| `make clock-table RUN=name` | the clock check at SS, TT and FF, then `doc/clock_groups.rst` |
+| `make worst-paths` | the five worst setup paths at SS and hold paths at FF of each mode, by class, from sign-off's reports |
+| `make overview-picture` | the picture above, from the final DEF |
 
 ## State
 
@@ -101,12 +111,16 @@ placement on the designed floorplan at 1.0 GHz, scan chains cut again by
 clock leaf after the tree, hold repair in both modes, an ECO stage on the
 extracted routed database that routes the whole level again, the routed
 clock balance and last timing repair by threshold-voltage swaps, fill, GDS
-and the hand-off views (GDS, LEF, Liberty at SS, TT and FF written one
-session a corner, netlist, SPEF, SDC of both modes). Sign-off runs s10 and
-s11 passed every check of the command on the final database of f14, and the own
-checks pass: insertion delay, skew and the schedule at SS and FF, hold-buffer
-area (7.45%), SLVT share (8.12%), the scan shift of all sixteen chains and
-the four-state reset run. `signoff/pending` is empty.
+and the hand-off views with their read-back. The SRAMs' setup and hold
+checks are scaled to the corner, and setup and hold pass at SS and FF in
+both modes with them (run s13).
+
+Open: sign-off's clocks check and the own clock check fail on run f15's
+database (port skew at FF and TT, one clock pin's slew at TT, the first
+FIFO write join at SS, register skew at FF), so the block is not signed off
+and `make release` was not run. `signoff/pending` lists each miss with its
+figure and cause; `runs/f15_closure.rst` traces them to the routed clock
+tree. No fix of them has been run yet.
 
 Every session that repairs timing in mode shift (the shift hold stage
 after the tree, the ECO's shift session and the swap session) holds the
@@ -144,15 +158,15 @@ it only in the implant layer, so:
   slower cells took hold from -1.9 to +3.0 ps; in run f14 setup needed no
   swap (+12.9 ps) and one slower cell took hold from +3.0 to +4.9 ps.
 
-The run path is one `make signoff` in a fresh clone: in run f12, about 70
-minutes of stages to the GDS on 13 threads, then the views, sign-off (18
-minutes) and the own checks. In run f14 the stages from the clock tree on
-took 71 minutes and sign-off 20, on a slower machine; its first invocation
-was stopped after the tree's repair stage, and the second redid the stages
-from the clock tree on (`runs/f14_release.rst`).
+The run path is one `make signoff` in a fresh clone. In run f15 it took
+7,778 s on 12 threads: 6 minutes of stages to the placed database, 42 more
+through the first detailed route, 36 for the ECO and its route of the whole
+level, 4 for the last stages, then the views, sign-off (19 minutes), the
+own checks and the bench (`runs/f15_closure.rst`).
 
-Left alone: margins stay thin. Hold at FF is +4.9 ps in both modes, setup
-at SS +12.9 ps, core_clk port skew at FF 45.2 ps against 50 ps, and the
-second FIFO write join lies 13.5 ps after its intended latency at SS (the
-msg_clk joins keep no offset). The mutant survivors and why no run can
-show them are in `doc/verification.rst`, section 7.
+Left alone: margins stay thin. Hold at FF is +3.9 ps in both modes and
+setup at SS +14.5 ps (run s13). The mutant survivors and why no run can
+show them are in `doc/verification.rst`, section 7. The Liberty models are
+written without the SDC's derates, because `write_timing_model` sets them
+aside; `make check-views` holds them to the block's timing without derates
+and prints the derated difference, and the integration notes give it.
