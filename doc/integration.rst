@@ -62,7 +62,9 @@ Each timing model is written in an OpenROAD session that holds only its own
 corner, so the fast model carries the fast clock-to-output delays. The models
 are written with ideal input drivers, because the chip adds its own drivers.
 The kit has one set of extraction rules, so the three SPEF files hold the same
-values.
+values. Each SDC view is written in the slow session and carries the slow
+corner's derates (``constraints/derates.sdc`` gives those of TT and FF), so
+it must be read with the SS views, or its derates replaced at TT and FF.
 
 ``make check-views`` reads every view back: the GDS and LEF in KLayout, the
 Liberty models, the netlist with each SPEF and the SDC of each mode in
