@@ -272,7 +272,8 @@ runs passed at 384 contexts with 8 cycles of latency.
 -------
 
 ``make release`` was not run on this database, because the clocks check
-fails. The three clock misses stand in ``signoff/pending`` and the README
-states that the block is not signed off. No ECO attempt on them has been
-committed: each fix that moves the late cluster must stay within the hold
-bound of section 5.
+fails. The clock misses stand in ``signoff/pending`` and the README states
+that the block is not signed off. The clock-net ECO probe e4
+(``runs/e4_clock_nets.rst``) mended all of them on a copy of this
+database; it is not yet a stage of the flow, so this closure run stands as
+recorded.

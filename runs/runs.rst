@@ -314,7 +314,10 @@ SIGNOFF FAIL on its clocks check (core_clk port skew 56.6 ps at FF and
 51.0 ps at TT, clock slew 70.8 ps at one pin at TT), and the own clock
 check failed (FIFO write join at 105.5 ps at SS, register skew 80.4 ps at
 FF). The causes lie in the routed clock tree; the misses stand in
-``signoff/pending``.
+``signoff/pending``. Probe e4 (e4_clock_nets.rst) mended all of them on a
+copy of f15's routed database with a clock-net ECO (sign-off's clocks and
+slack checks passed there); it has no row, since make does not yet build
+its database.
 
 Rows f13 and f14 give sign-off's figures of runs s9 and s10 on their final
 databases. In f13 every shift session holds the scan enable on the

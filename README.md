@@ -120,7 +120,13 @@ database (port skew at FF and TT, one clock pin's slew at TT, the first
 FIFO write join at SS, register skew at FF), so the block is not signed off
 and `make release` was not run. `signoff/pending` lists each miss with its
 figure and cause; `runs/f15_closure.rst` traces them to the routed clock
-tree. No fix of them has been run yet.
+tree. The clock-net ECO probe e4 (`scripts/probe_clock_nets.tcl`,
+`runs/e4_clock_nets.rst`) mended every one of them on a copy of f15's
+routed database (port skew 37.4 ps at FF and 40.1 ps at TT, clock slew
+42.0 ps, FIFO write join 93.0 ps at SS, register skew 62.4 ps at FF, setup
++14.3 ps and hold +3.7 ps), and a whole sign-off run on that copy ended
+`SIGNOFF PASS`. It is not yet a stage of the flow, so `make` does not
+build that database and it is not the block's sign-off.
 
 Every session that repairs timing in mode shift (the shift hold stage
 after the tree, the ECO's shift session and the swap session) holds the
