@@ -20,20 +20,32 @@ $(eval $(call stage,global_route,global_route.odb,$(B)/shift_hold.odb,$(SDC)))
 $(eval $(call stage,detail_route,routed.odb,$(B)/global_route.odb))
 $(eval $(call stage,eco,eco.odb,$(B)/routed.odb,flow/shift_enable.tcl $(SDC)))
 $(eval $(call stage,eco_shift,eco_shift.odb,$(B)/eco.odb,flow/eco.tcl flow/shift_enable.tcl $(SDC)))
-# Parasitics of the last route, read by the swap stages below
-$(B)/eco_vt.spef: $(B)/eco_shift.odb flow/extract.tcl $(FLOW_TCL)
+# Parasitics of a routed database in a session that writes none:
+# $(call extract,DATABASE,SPEF,LOG)
+define extract
 	@mkdir -p $(B)/logs
-	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(B)/logs/extract.log | { grep -E '^(==|\[(WARNING|ERROR)|Error)' || true; }
-	test -s $@
+	EXTRACT_DB=$(1) EXTRACT_SPEF=$(2) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(B)/logs/$(3).log | \
+	  { grep -E '^(==|\[(WARNING|ERROR)|Error)' || true; }
+	test -s $(B)/$(2)
+endef
+
+# Parasitics of the ECO's route of the whole level, read by the swap stages
+$(B)/eco_vt.spef: $(B)/eco_shift.odb flow/extract.tcl $(FLOW_TCL)
+	$(call extract,eco_shift.odb,eco_vt.spef,extract)
 
 $(eval $(call stage,eco_clock,eco_clock.odb,$(B)/eco_vt.spef,$(B)/eco_shift.odb flow/clock_schedule.tcl $(SDC)))
 $(eval $(call stage,eco_vt,eco_vt.odb,$(B)/eco_clock.odb,flow/shift_enable.tcl $(SDC)))
 $(eval $(call stage,eco_vt_shift,eco_vt_shift.odb,$(B)/eco_vt.odb,flow/eco_vt.tcl flow/shift_enable.tcl $(SDC)))
-$(eval $(call stage,finish,final/ohp_slice.odb,$(B)/eco_vt_shift.odb))
+# Parasitics after the swaps, read by the clock-net ECO
+$(B)/eco_nets.spef: $(B)/eco_vt_shift.odb flow/extract.tcl $(FLOW_TCL)
+	$(call extract,eco_vt_shift.odb,eco_nets.spef,extract_nets)
+
+$(eval $(call stage,eco_clock_nets,eco_clock_nets.odb,$(B)/eco_nets.spef,$(B)/eco_vt_shift.odb flow/clock_schedule.tcl $(SDC)))
+$(eval $(call stage,finish,final/ohp_slice.odb,$(B)/eco_clock_nets.odb))
 
 cts: $(B)/post_cts.odb
 route: $(B)/routed.odb
-eco: $(B)/eco_vt_shift.odb
+eco: $(B)/eco_clock_nets.odb
 final: $(B)/final/ohp_slice.odb
 
 # Routed layout picture, wires on M2 to M7

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# probe_clock_nets.tcl  Buffers and taps on over-long routed clock nets
+# eco_clock_nets.tcl  Buffers and taps on over-long routed clock nets
 # ----------------------------------------------------------------------------
 
 # Three kinds of clock net are mended at their cause, on the routed and
@@ -12,15 +12,17 @@
 #     slew is over the limit, gets a larger tap
 # Each new or resized cell is chosen by the change it makes to the latency of
 # the sinks below it on the placement estimate, so that the rest of the tree
-# keeps the latency that the routed database had.
+# keeps the latency that the routed database had. A database with none of
+# the three passes through unchanged but for its supplies.
 #
 # get_property reads a pin's arrival over both corners of the session, so
 # the late arrival is the one at SS and the early one at FF. Each is turned
 # into its corner's latency by the derate of its side.
-
-# The probe runs on a copy of the build folder (FLOW_BUILD), after an
-# extraction of eco_vt_shift.odb to eco_vt_shift.spef in a session of its
-# own, and writes eco_nets.odb (runs/e4_clock_nets.rst).
+#
+# The stage reads eco_vt_shift.odb with its own extraction, eco_nets.spef,
+# made by flow/extract.tcl in a session that writes no database, and writes
+# eco_clock_nets.odb for fill. It was first run as probe e4 on run f15's
+# database (runs/e4_clock_nets.rst).
 
 source flow/open.tcl
 source flow/clock_schedule.tcl
@@ -32,7 +34,7 @@ set schedule_window   15.0
 set cluster_goal      -10.0
 set cluster_band      {-12.0 -7.0}
 set cluster_slow_rise 2.0
-set spef_file         $build_dir/eco_vt_shift.spef
+set spef_file         $build_dir/eco_nets.spef
 
 read_physical_views
 define_corners slow fast
@@ -415,7 +417,7 @@ foreach name $touched_nets {
 puts "nets unrouted [llength $touched_nets]: [join $touched_nets { }]"
 global_route -end_incremental
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_nets_drc.rpt -verbose 1
+detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_clock_nets_drc.rpt -verbose 1
 connect_supplies
 
-stage_end eco_nets.odb
+stage_end eco_clock_nets.odb
