@@ -9,6 +9,7 @@
 # at the slow corner, its SDC. It reads the SPEF of the func session.
 
 source flow/open.tcl
+source flow/ideal_drivers.tcl
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
 set mode   [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 if {$mode ni {func shift}} { error "VIEW_MODE $mode is not func or shift" }
@@ -28,28 +29,22 @@ file mkdir $view_dir
 # The kit has one set of extraction rules, used at every corner.
 set spef_file $view_dir/ohp_slice_$suffix.spef
 if {$mode eq "func"} {
-    read_constraints constraints/$mode.sdc
+    read_constraints_ideal constraints/$mode.sdc
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef_file
 }
 read_spef $spef_file
 
-# With the tree built, the port budgets move to the mean clock arrival.
+# With the tree built, the port budgets move to the mean clock arrival. The
+# model is written first, with ideal input drivers (flow/ideal_drivers.tcl):
+# write_timing_model would count the SDC's driving cell into every arc, and
+# the chip brings its own drivers. The SDC view then gets the drivers back.
 set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
-
-if {$corner eq "slow"} {
-    write_sdc -no_timestamp $view_dir/ohp_slice_$mode.sdc
-}
+read_constraints_ideal constraints/$mode.sdc
 
 # ============================================================================
 # Timing model
 # ============================================================================
-
-# The model is written with ideal input drivers, because write_timing_model
-# would count the SDC's driving cell into every arc and the integration adds
-# its own drivers.
-set_drive 0 [all_inputs]
 
 # The SDC's timing queries reduce the SPEF with its port loads in place, and
 # write_timing_model would then count the load twice in every clock-to-output
@@ -60,6 +55,13 @@ set model_name [expr {$mode eq "func" ? "ohp_slice_$suffix" : "ohp_slice_${mode}
 write_timing_model -library_name $model_name -cell_name ohp_slice $view_dir/$model_name.lib
 report_worst_slack -max
 report_worst_slack -min
+
+# The SDC view holds the block's constraints as the flow read them: the
+# ports' drivers and loads of constraints/electrical.sdc are set again.
+if {$corner eq "slow"} {
+    source constraints/electrical.sdc
+    write_sdc -no_timestamp $view_dir/ohp_slice_$mode.sdc
+}
 
 # ============================================================================
 # Corner-free views

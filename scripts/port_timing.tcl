@@ -7,6 +7,7 @@
 # reports/port_timing_MODE_CORNER.txt for scripts/check_views.tcl.
 
 source flow/open.tcl
+source flow/ideal_drivers.tcl
 
 set mode   [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
@@ -21,10 +22,8 @@ read_timing_views $corner
 read_db $build_dir/final/ohp_slice.odb
 read_spef $spef_file
 set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
-
 # The model is written with ideal input drivers, so the block is timed alike.
-set_drive 0 [all_inputs]
+read_constraints_ideal constraints/$mode.sdc
 
 # ============================================================================
 # Ports
