@@ -6,7 +6,7 @@
 # a stage and whose variables (B, OPENROAD, FLOW_TCL, SDC) it shares.
 
 .PHONY: cts route eco final views backend-checks check-clocks check-cells check-sims \
-        power-sources layout-picture clock-table worst-paths overview-picture
+        power-sources layout-picture clock-table worst-paths overview-picture view-manifest
 
 # ============================================================================
 # Stages
@@ -131,6 +131,12 @@ backend-checks: check-clocks check-cells check-sims
 # ============================================================================
 # Records
 # ============================================================================
+
+# Views with their sizes and SHA-256 sums for the release note; RUN and
+# COMMIT name the run that wrote them and its commit
+view-manifest:
+	$(if $(and $(RUN),$(COMMIT)),,$(error RUN and COMMIT name the run, for example make view-manifest RUN=f16 COMMIT=603b38a))
+	$(PYTHON) scripts/view_manifest.py --build $(B) --run $(RUN) --commit $(COMMIT) --output doc/release_views.rst
 
 # Clock group tables of the integration notes, from the clock check's tables
 # at SS, TT and FF; RUN names the run that built the database

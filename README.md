@@ -99,6 +99,7 @@ the database that it built:
 | `make clock-table RUN=name` | the clock check at SS, TT and FF, then `doc/clock_groups.rst` |
 | `make worst-paths` | the five worst setup paths at SS and hold paths at FF of each mode, by class, from sign-off's reports |
 | `make overview-picture` | the picture above, from the final DEF |
+| `make view-manifest RUN=name COMMIT=hash` | the views with their sizes and SHA-256 sums, `doc/release_views.rst`, for the release note |
 
 ## State
 
