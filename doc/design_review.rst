@@ -101,15 +101,17 @@ the clock stage's estimate on average. Run f14's clock stage aims the
 core_clk joins 6 ps early, and on its final database every group lies
 within its window at SS and at FF (core_clk joins within 7.0 ps at SS;
 runs/f14_release.rst). On the final database of run f15 the first FIFO
-write join lies at 105.5 ps at SS, 2.5 ps outside its window, behind a
-tap that drives a long wire (runs/f15_closure.rst); it stands in
-``signoff/pending``. C4 is held by the constraints
+write join lay at 105.5 ps at SS, 2.5 ps outside its window, behind a
+tap that drove a long wire (runs/f15_closure.rst). Run f16's clock-net ECO
+stage (``flow/eco_clock_nets.tcl``) gives that tap a larger cell, and on
+its final database every group lies within its window at SS and at FF
+(FIFO write join 93.0 ps at SS; runs/f16_closure.rst). C4 is held by the constraints
 (``constraints/derates.sdc``), which since run f15 also scale the macros'
 setup and hold checks. Sign-off's slack check at SS, TT and FF
 passed in both modes on the final databases of f6 (run s3), f9 (run s6),
-f10 (run s7), f12 (run s8), f13 (run s9), f14 (runs s10 and s11) and f15
-(run s13, with the scaled checks), and its sdc check passes on those of
-f6, f7, f9, f10, f12, f13, f14 and f15. The gate-level
+f10 (run s7), f12 (run s8), f13 (run s9), f14 (runs s10 and s11), f15
+(run s13, with the scaled checks) and f16 (runs s14 and s15), and its sdc
+check passes on those of f6, f7, f9, f10, f12, f13, f14, f15 and f16. The gate-level
 runs of R3 from random and all-ones starts are sign-off's gatesim check,
 which passes on the synthesized and placed netlists (run g1) and on the
-final netlists of runs s1 to s11.
+final netlists of runs s1 to s15.

@@ -21,12 +21,19 @@ table names its own, so that a later run can replace it.
    ===============================  ==========================================================
    Source                           Content
    ===============================  ==========================================================
-   run f15's final database         layout, views, pins and clock latency
-                                    (``scripts/check_clocks.tcl`` at SS, TT and FF) and the
-                                    read-back of the views (``make check-views``)
-   sign-off run s13                 sign-off of run f15's database, with the SRAM setup and
-                                    hold checks scaled to the corner
+   run f16's final database         clock latency (``scripts/check_clocks.tcl`` at SS, TT and
+                                    FF), the views of commit ``b68b728`` and their read-back
+                                    (``make check-views``)
+   sign-off runs s14 and s15        sign-off and release run of run f16's database
+   run f15's final database         pins, scan chains, keep-out and south-edge wiring
+   sign-off run s13                 port slack, power and static drop of run f15's database
    ===============================  ==========================================================
+
+Run f16 is run f15 with the clock-net ECO stage after the swaps: its stages
+up to the swaps gave f15's results, and the stage added two clock buffers
+and resized one clock tap, rerouting six clock nets. The tables still
+named after f15 and s13 were not taken again from f16; they are renewed
+with the release run.
 
 1 Views
 =======
@@ -60,7 +67,12 @@ final database, and ``make final`` writes the GDS and DEF under
 
 Each timing model is written in an OpenROAD session that holds only its own
 corner, so the fast model carries the fast clock-to-output delays. The models
-are written with ideal input drivers, because the chip adds its own drivers.
+are written with ideal input drivers, because the chip adds its own drivers:
+``flow/ideal_drivers.tcl`` reads the SDC with its ``set_driving_cell`` set
+aside for the models, and the SDC views keep the drivers. Up to commit
+``603b38a`` the models counted the SDC's BUFx4 driver into every arc, the
+clock ports' among them (8 ps more clock to output at SS), because
+``set_drive 0`` does not take a driving cell away in OpenSTA.
 The kit has one set of extraction rules, so the three SPEF files hold the same
 values. Each SDC view is written in the slow session and carries the slow
 corner's derates (``constraints/derates.sdc`` gives those of TT and FF), so
@@ -74,24 +86,24 @@ aside, so the models hold the block's timing without the 5% variation
 derate and the SRAM derates. They match the block timed without derates
 within 0.01 ps on setup and hold and within 0.8 ps on clock-to-output. The
 block's own derated timing is more pessimistic, by the amounts in the table
-below (run f15, model less derated block, ps). The chip must add the
+below (run f16, views of commit ``b68b728``, model less derated block, ps). The chip must add the
 variation derate to the slice's instance, or time the paths across the
 slice's pins flat with its netlist and SPEF.
 
-.. table:: Models against the block's derated timing, run f15 (ps)
+.. table:: Models against the block's derated timing, run f16 (ps)
 
    ================================  =================  =================  =================
    Arc                               SS                 TT                 FF
    ================================  =================  =================  =================
-   Flit input hold                   -21.6 to -15.7     -17.2 to -12.5     -14.9 to -10.9
-   Flit input setup                  -20.9 to -14.8     -16.5 to -11.9     -14.2 to -10.4
-   Flit output clock to output       -21.6 to -20.5     -16.9 to -16.0     -14.4 to -13.6
-   Message hold                      -9.3 to -7.6       -7.0 to -5.6       -5.8 to -4.6
-   Message setup                     -9.0 to -7.4       -6.5 to -5.3       -5.5 to -4.3
-   msg_in_ready clock to output      -21.0 to -21.0     -15.1 to -15.1     -11.8 to -11.8
-   Register input hold               -7.9 to -7.1       -5.9 to -5.3       -4.9 to -4.3
-   Register input setup              -7.7 to -6.5       -5.6 to -5.0       -4.7 to -4.2
-   Register output clock to output   -21.0 to -20.6     -15.1 to -14.8     -11.9 to -11.6
+   Flit input hold                   -21.0 to -15.1     -16.7 to -12.1     -14.6 to -10.6
+   Flit input setup                  -20.3 to -14.2     -16.1 to -11.5     -13.9 to -10.1
+   Flit output clock to output       -21.2 to -20.1     -16.6 to -15.7     -14.2 to -13.4
+   Message hold                      -8.7 to -7.0       -6.6 to -5.2       -5.5 to -4.2
+   Message setup                     -8.4 to -6.8       -6.1 to -4.9       -5.2 to -4.1
+   msg_in_ready clock to output      -20.6 to -20.6     -14.8 to -14.8     -11.6 to -11.6
+   Register input hold               -7.3 to -6.4       -5.5 to -4.9       -4.6 to -4.0
+   Register input setup              -7.1 to -6.0       -5.2 to -4.6       -4.4 to -3.9
+   Register output clock to output   -20.6 to -20.2     -14.9 to -14.5     -11.7 to -11.4
    ================================  =================  =================  =================
 
 2 Pins

@@ -4,7 +4,7 @@ e4: clock-net ECO probe on run f15's routed database
 1. Run
 ------
 
-``scripts/probe_clock_nets.tcl`` ran on a copy of run f15's build folder,
+``scripts/probe_clock_nets.tcl`` (now ``flow/eco_clock_nets.tcl``) ran on a copy of run f15's build folder,
 on ``eco_vt_shift.odb`` (the routed database after the swaps, before fill)
 and its parasitics from an extraction session of its own. It finds the
 three causes of f15's clock misses by query (``runs/f15_closure.rst``,
@@ -112,3 +112,8 @@ flow (after the swaps, with an extraction stage ahead of it that reads
 again from a clean checkout, with ``make release`` on its database. The
 probe's choice rests on the placement estimate, and its arrival figures
 take the slow and fast corners from one two-corner session.
+
+The script is now the stage ``flow/eco_clock_nets.tcl`` (it reads
+``eco_nets.spef`` and writes ``eco_clock_nets.odb``), and closure run f16
+(``runs/f16_closure.rst``) made it from a clean checkout: the same three
+changes, sign-off ``SIGNOFF PASS`` and ``make release`` passing.

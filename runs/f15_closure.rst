@@ -275,5 +275,5 @@ runs passed at 384 contexts with 8 cycles of latency.
 fails. The clock misses stand in ``signoff/pending`` and the README states
 that the block is not signed off. The clock-net ECO probe e4
 (``runs/e4_clock_nets.rst``) mended all of them on a copy of this
-database; it is not yet a stage of the flow, so this closure run stands as
-recorded.
+database. Run f16 (``runs/f16_closure.rst``) made it a stage and closed
+every miss from a clean checkout; this run stands as recorded.

@@ -305,6 +305,26 @@ view and is an estimate.
      - 0 (router and sign-off)
      - 9,894
      - f15_closure.rst
+   * - f16
+     - 3cecf44
+     - clean checkout through sign-off and release, clock-net ECO stage
+     - +14.3
+     - 0
+     - +3.7
+     - 0
+     - 0 (router and sign-off)
+     - 9,894
+     - f16_closure.rst
+
+Row f16 gives sign-off's figures of run s14 on its final database
+(f16_closure.rst): ``make signoff`` in a fresh clone of commit
+``603b38a``, which makes probe e4's clock-net ECO a stage after the swaps
+(``flow/eco_clock_nets.tcl``). Every stage before it gave f15's results,
+and the stage made e4's three changes. s14 ended SIGNOFF PASS (core_clk
+port skew 37.4 ps at FF and 40.1 ps at TT, clock slew 42.0 ps), every own
+check passed (FIFO write join 93.0 ps at SS, register skew 62.4 ps at FF),
+and ``make release`` on the same database (run s15) ended SIGNOFF PASS
+with the release bars.
 
 Row f15 gives sign-off's figures of run s13 on its final database
 (f15_closure.rst): ``make signoff`` in a fresh clone of the commit that
@@ -316,8 +336,8 @@ check failed (FIFO write join at 105.5 ps at SS, register skew 80.4 ps at
 FF). The causes lie in the routed clock tree; the misses stand in
 ``signoff/pending``. Probe e4 (e4_clock_nets.rst) mended all of them on a
 copy of f15's routed database with a clock-net ECO (sign-off's clocks and
-slack checks passed there); it has no row, since make does not yet build
-its database.
+slack checks passed there); it has no row of its own, and run f16 made it
+a stage.
 
 Rows f13 and f14 give sign-off's figures of runs s9 and s10 on their final
 databases. In f13 every shift session holds the scan enable on the

@@ -7,58 +7,57 @@ GCC2 HDLC channels of up to 512 ODUs, and delivers every flit 8 cycles later.
 It is built flat in ASAP7 with 19 SRAM macros and about 50,000 cells, by the
 Yosys and OpenROAD Tcl flow in `flow/`.
 
-<img src="runs/overview.png" width="300" alt="Final placement of ohp_slice in run f15, cell density per 4 um bin from white (0) to dark red (100%): GCC and APS macros in the centre, eight context (CTX) macros and the BIP macro along the south edge, two message FIFO (MSG) macros in the north-west corner, hatched keep-out in the south-east corner, flit input pins on the west edge and flit output pins on the east edge (M4 blue, M6 orange), and register, message, clock and scan pins on the north edge">
+<img src="runs/overview.png" width="300" alt="Final placement of ohp_slice in run f16, cell density per 4 um bin from white (0) to dark red (100%): GCC and APS macros in the centre, eight context (CTX) macros and the BIP macro along the south edge, two message FIFO (MSG) macros in the north-west corner, hatched keep-out in the south-east corner, flit input pins on the west edge and flit output pins on the east edge (M4 blue, M6 orange), and register, message, clock and scan pins on the north edge">
 
-The design is **not signed off** at this commit. Run f15, `make signoff`
-in a fresh clone of commit `9f0f659` with the SRAMs' setup and hold checks
-scaled to the corner, built the GDS, and its sign-off run s13 ended
-`SIGNOFF FAIL` on the clocks check alone: core_clk port skew is 56.6 ps at
-FF and 51.0 ps at TT against 50 ps, and one clock pin sees 70.8 ps of slew
-at TT against 60 ps. The own clock check fails too, with a FIFO write join
-2.5 ps outside its window at SS and 80.4 ps of register skew at FF. Every
-other check of the command and every other own check passes. The misses,
-their figures and causes stand in `signoff/pending` and in
-`runs/f15_closure.rst`. Run f14, with the macro checks at their typical
-50 ps, had passed sign-off (runs s10 to s12).
+The design is **signed off** at commit `603b38a`. Run f16, `make signoff`
+in a fresh clone of that commit, with the SRAMs' setup and hold checks
+scaled to the corner and the clock-net ECO stage after the swaps, built
+the GDS; its sign-off run s14 ended `SIGNOFF PASS` at the locked limits,
+every own check passed, and `make release` on the same database (run s15)
+ended `SIGNOFF PASS` with the release bars. `signoff/pending` is empty.
+The record is `runs/f16_closure.rst`.
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). Run f15 ran
-`make signoff` on commit `9f0f659`, whose flow scripts, constraints and RTL
-(frozen at commit `dfecb93`) are those of this commit; sign-off run s13 is
-its sign-off. Setup, hold, port timing, power and the block's Liberty
-models rest on the SRAMs' typical-only Liberty view, scaled to each corner
-(`doc/specification.rst`, section 3), and are estimates.
+Each figure names the run that made it (records in `runs/`). Run f16 ran
+`make signoff` and then `make release` on commit `603b38a`, whose flow
+scripts, constraints and RTL (frozen at commit `dfecb93`) are those of this
+commit; sign-off run s14 is its sign-off and s15 its release run. Later
+commits changed only the hand-off views' scripts (section on the views
+below), records and documents. Setup, hold, port timing, power and the
+block's Liberty models rest on the SRAMs' typical-only Liberty view,
+scaled to each corner (`doc/specification.rst`, section 3), and are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 flit per cycle | 1.000 | s13 bench `workload` |
-| Latency | at most 12 cycles, the same for every flit | 8, spread 0 | s13 bench, all twelve runs |
-| Size | about 50,000 cells | 49,971 synthesized (+19 macros), 68,136 in the final database (macros, taps and fill left out) | f15 |
-| Starting utilization | 52% | 51.7% | f14 floorplan, the same outline in f15 |
-| Outline | 46,943 um2 at most, 1.5 times as tall as wide | 176.688 x 265.680 um (1.504), 46,942 um2 | s13 `goals` |
-| Flit pins | M4 and M6, west in, east out | 634 on M4, 404 on M6 each edge | f15 |
-| Setup, SS (estimate) | no negative slack | +14.5 ps (func); shift +4,353.9 ps; TT +257.0 ps | s13 |
-| Hold, FF (estimate) | no negative slack | +3.9 ps (func and shift); SS +15.6 ps (func), +13.8 ps (shift) | s13 |
-| SRAM checks (estimate) | scaled to the corner | 68.25 ps setup and hold at SS, 52.5 ps at FF; worst macro input +59.6 ps setup at SS, +4.4 ps hold at FF | s13 |
-| Insertion delay, skew (routed) | 350 ps, 80 ps | 329.3 ps; skew 74.5 ps at SS (254.8 to 329.3 ps), **80.4 ps at FF** | f15, `scripts/check_clocks.tcl` |
-| Scheduled latency (routed) | within 15 ps at SS and FF | every group at FF; at SS every group but the FIFO write join at **105.5 ps** against 88 +/- 15 ps | f15 |
-| Hold buffers | under 10% of cell area | 10,290, 7.58% (750.1 um2); delay pipe 3.67%, scan 1.06%, flit ports 0.97% | f15 final database |
-| SLVT share | at most 32% of cells | 8.68% | f15 final database |
-| Detailed routing | no violation | none (router and sign-off) | s13 |
-| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | s13 |
-| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 90.0% | s13 |
-| Scan shift | every chain | 16 chains pass on the final netlist | f15, `scripts/scan_shift_sim` |
-| Four-state reset | no unknown control output | passes on the synthesized netlist | f15, `scripts/xprop_sim` |
-| Equivalence, structure, crossings, LVS | pass | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | s13 |
-| Gate-level runs on the final netlist | pass | pass | s13 |
-| DRC | clean | no judged marker (41,577 markers in rules that stock blocks break too are not judged) | s13 |
-| Clock slew | 60 ps at TT | **70.8 ps** at one pin (`flit_out_valid`) | s13 |
-| Port skew | 50 ps | core_clk **56.6 ps at FF**, **51.0 ps at TT** | s13 |
-| Slew | Liberty and SDC limits | no pin over | s13 |
-| Static IR drop (estimate) | 3% per rail | 2.61% | s13, feed points every 20 um on the M7 straps |
-| Power (estimate) | (reported) | 209.8 mW at TT on the bench's workload | s13 |
-| Release bars | nothing open, figures as recorded | not run: the clocks check fails | |
+| Throughput | 1 flit per cycle | 1.000 | s14 bench `workload` |
+| Latency | at most 12 cycles, the same for every flit | 8, spread 0 | s14 bench, all twelve runs |
+| Size | about 50,000 cells | 49,971 synthesized (+19 macros), 68,138 in the final database (macros, taps and fill left out) | f16 |
+| Starting utilization | 52% | 51.7% | f14 floorplan, the same outline in f16 |
+| Outline | 46,943 um2 at most, 1.5 times as tall as wide | 176.688 x 265.680 um (1.504), 46,942 um2 | s14 `goals` |
+| Flit pins | M4 and M6, west in, east out | 634 on M4, 404 on M6 each edge | f16 |
+| Setup, SS (estimate) | no negative slack | +14.3 ps (func); shift +4,354.4 ps; TT +256.9 ps | s14 |
+| Hold, FF (estimate) | no negative slack | +3.7 ps (func and shift); SS +17.3 ps (func), +14.4 ps (shift) | s14 |
+| SRAM checks (estimate) | scaled to the corner | 68.25 ps setup and hold at SS, 52.5 ps at FF; every macro endpoint within slack | s14 |
+| Insertion delay, skew (routed) | 350 ps, 80 ps | 329.4 ps; skew 75.5 ps at SS (253.8 to 329.4 ps), 62.4 ps at FF | f16, `scripts/check_clocks.tcl` |
+| Scheduled latency (routed) | within 15 ps at SS and FF | every group; FIFO write join 93.0 ps against 88 +/- 15 ps at SS | f16 |
+| Hold buffers | under 10% of cell area | 10,290, 7.58% (750.1 um2); delay pipe 3.67%, scan 1.06%, flit ports 0.97% | f16 final database |
+| SLVT share | at most 32% of cells | 8.68% | f16 final database |
+| Detailed routing | no violation | none (router and sign-off) | s14 |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | s14 |
+| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 90.0% | s14 |
+| Scan shift | every chain | 16 chains pass on the final netlist | f16, `scripts/scan_shift_sim` |
+| Four-state reset | no unknown control output | passes on the synthesized netlist | f16, `scripts/xprop_sim` |
+| Equivalence, structure, crossings, LVS | pass | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | s14 |
+| Gate-level runs on the final netlist | pass | pass | s14 |
+| DRC | clean | no judged marker (41,583 markers in rules that stock blocks break too are not judged) | s14 |
+| Clock slew | 60 ps at TT | 42.0 ps | s14 |
+| Port skew | 50 ps | core_clk 44.2 ps at SS, 40.1 ps at TT, 37.4 ps at FF | s14 |
+| Slew | Liberty and SDC limits | no pin over | s14 |
+| Static IR drop (estimate) | 3% per rail | 2.61% | s14, feed points every 20 um on the M7 straps |
+| Power (estimate) | (reported) | 209.7 mW at TT on the bench's workload | s14 |
+| Release bars | nothing open, figures as recorded | pass, 18 recorded figures within tolerance | s15 |
 
 ## Layout of the repository
 
@@ -114,20 +113,24 @@ extracted routed database that routes the whole level again, the routed
 clock balance and last timing repair by threshold-voltage swaps, fill, GDS
 and the hand-off views with their read-back. The SRAMs' setup and hold
 checks are scaled to the corner, and setup and hold pass at SS and FF in
-both modes with them (run s13).
+both modes with them (runs s13 and s14).
 
-Open: sign-off's clocks check and the own clock check fail on run f15's
-database (port skew at FF and TT, one clock pin's slew at TT, the first
-FIFO write join at SS, register skew at FF), so the block is not signed off
-and `make release` was not run. `signoff/pending` lists each miss with its
-figure and cause; `runs/f15_closure.rst` traces them to the routed clock
-tree. The clock-net ECO probe e4 (`scripts/probe_clock_nets.tcl`,
-`runs/e4_clock_nets.rst`) mended every one of them on a copy of f15's
-routed database (port skew 37.4 ps at FF and 40.1 ps at TT, clock slew
-42.0 ps, FIFO write join 93.0 ps at SS, register skew 62.4 ps at FF, setup
-+14.3 ps and hold +3.7 ps), and a whole sign-off run on that copy ended
-`SIGNOFF PASS`. It is not yet a stage of the flow, so `make` does not
-build that database and it is not the block's sign-off.
+Closed by run f16: the clocks that run f15 missed (core_clk port skew at
+FF and TT, one clock pin's slew at TT, the first FIFO write join at SS,
+register skew at FF; `runs/f15_closure.rst`). The clock-net ECO stage
+`flow/eco_clock_nets.tcl`, first run as probe e4 (`runs/e4_clock_nets.rst`),
+reads its own extraction of the swapped database and mends three kinds of
+routed clock net at their cause: a net whose wire delays its far buffer
+loads by more than 60 ps at FF gets a buffer at their centroid, a register
+clock pin over 60 ps of slew gets a buffer from its driver, and a
+scheduled macro pin out of its window behind a weak tap gets a larger
+tap. Each cell is chosen by the latency change it makes on the placement
+estimate, and only the touched nets are routed again. In run f16 it added
+two buffers and resized one tap (port skew 37.4 ps at FF, clock slew
+42.0 ps, FIFO write join 93.0 ps at SS, register skew 62.4 ps at FF).
+
+Open: the release run of release 1.0, from a clean checkout after this
+closure has landed, and its release note.
 
 Every session that repairs timing in mode shift (the shift hold stage
 after the tree, the ECO's shift session and the swap session) holds the
@@ -165,15 +168,20 @@ it only in the implant layer, so:
   slower cells took hold from -1.9 to +3.0 ps; in run f14 setup needed no
   swap (+12.9 ps) and one slower cell took hold from +3.0 to +4.9 ps.
 
-The run path is one `make signoff` in a fresh clone. In run f15 it took
-7,778 s on 12 threads: 6 minutes of stages to the placed database, 42 more
-through the first detailed route, 36 for the ECO and its route of the whole
-level, 4 for the last stages, then the views, sign-off (19 minutes), the
-own checks and the bench (`runs/f15_closure.rst`).
+The run path is one `make signoff` in a fresh clone. In run f16 it took
+8,071 s on 12 threads: 5 minutes of stages to the placed database, 38 more
+through the first detailed route, 29 for the ECO and its route of the whole
+level, 4 for the swaps, 20 for the clock-net ECO, then fill, the views,
+sign-off (16 minutes), the own checks and the bench; `make release` took
+19 minutes more (`runs/f16_closure.rst`).
 
-Left alone: margins stay thin. Hold at FF is +3.9 ps in both modes and
-setup at SS +14.5 ps (run s13). The mutant survivors and why no run can
+Left alone: margins stay thin. Hold at FF is +3.7 ps in both modes and
+setup at SS +14.3 ps (run s14); the clock-net ECO's buffer made the
+west-edge flit input registers earlier at FF, which took their worst hold
+path to the delay pipe from +7.3 to +3.7 ps. The mutant survivors and why no run can
 show them are in `doc/verification.rst`, section 7. The Liberty models are
 written without the SDC's derates, because `write_timing_model` sets them
-aside; `make check-views` holds them to the block's timing without derates
+aside, and without the ports' driving cells (`flow/ideal_drivers.tcl`:
+`set_drive 0` had left the SDC's driving cell in every arc, 8 ps of clock
+to output at SS, up to commit `603b38a`); `make check-views` holds them to the block's timing without derates
 and prints the derated difference, and the integration notes give it.
