@@ -24,9 +24,10 @@ table names its own, so that a later run can replace it.
    run f16's final database         clock latency (``scripts/check_clocks.tcl`` at SS, TT and
                                     FF), the views of commit ``b68b728`` and their read-back
                                     (``make check-views``)
-   sign-off runs s14 and s15        sign-off and release run of run f16's database
-   run f15's final database         pins, scan chains, keep-out and south-edge wiring
-   sign-off run s13                 port slack, power and static drop of run f15's database
+   sign-off runs s14 and s15        sign-off, port slack and release run of run f16's database
+   run f15's final database         pins (the PINS section of f16's DEF is the same), scan
+                                    chains, keep-out and south-edge wiring
+   sign-off run s13                 power and static drop of run f15's database
    ===============================  ==========================================================
 
 Run f16 is run f15 with the clock-net ECO stage after the swaps: its stages
@@ -181,22 +182,22 @@ scan_clk. In mode ``func`` the scan ports are false paths.
 ---------
 
 The worst slack of each interface is given in the table below. It is taken
-from the per-endpoint slack table of sign-off run s13. The register inputs are 26 endpoints, because
+from the per-endpoint slack table of sign-off run s14. The register inputs are 26 endpoints, because
 ``cfg_wdata[31:8]`` is not read.
 
-.. table:: Worst port slack, sign-off run s13 (ps)
+.. table:: Worst port slack, sign-off run s14 (ps)
 
    ===================  =====  =========  =========  =========  =========  ======
    Interface            Ports  SS setup   SS hold    FF setup   FF hold    Mode
    ===================  =====  =========  =========  =========  =========  ======
-   Flit input           1,038  340.4      15.6       467.0      12.0       func
-   Flit output          1,038  238.9      73.8       350.0      25.2       func
+   Flit input           1,038  341.8      17.3       457.7      15.8       func
+   Flit output          1,038  223.8      72.1       345.4      25.4       func
    Message input        65     908.1      25.1       967.6      9.8        func
    ``msg_in_ready``     1      697.6      288.0      865.8      144.4      func
    Register input       26     4,572.0    31.6       4,632.5    10.0       func
    Register output      33     4,340.1    283.0      4,509.4    149.9      func
-   ``scan_in``          16     6,903.3    39.8       6,991.1    14.8       shift
-   ``scan_out``         16     6,893.9    94.8       7,015.2    17.2       shift
+   ``scan_in``          16     6,903.8    40.4       6,990.4    13.7       shift
+   ``scan_out``         16     6,893.4    94.2       7,015.8    18.3       shift
    ===================  =====  =========  =========  =========  =========  ======
 
 4 Clocks
