@@ -20,11 +20,13 @@ The record is `runs/f16_closure.rst`.
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`). Run f16 ran
-`make signoff` and then `make release` on commit `603b38a`, whose flow
+`make signoff` and then `make release` on commit `603b38a`, whose stage
 scripts, constraints and RTL (frozen at commit `dfecb93`) are those of this
 commit; sign-off run s14 is its sign-off and s15 its release run. Later
-commits changed only the hand-off views' scripts (section on the views
-below), records and documents. Setup, hold, port timing, power and the
+commits changed only the scripts of the hand-off views and their read-back
+(`flow/views.tcl`, `flow/ideal_drivers.tcl`, `scripts/port_timing.tcl`,
+`scripts/view_manifest.py`; views of run f16 in `runs/v2_views.rst`),
+records and documents. Setup, hold, port timing, power and the
 block's Liberty models rest on the SRAMs' typical-only Liberty view,
 scaled to each corner (`doc/specification.rst`, section 3), and are
 estimates.
@@ -68,7 +70,7 @@ estimates.
 | `tb/` | self-checking testbench and reference model |
 | `constraints/` | SDC of modes `func` and `shift`, by clock and interface |
 | `flow/` | one Yosys or OpenROAD script per stage, driven by the Makefile |
-| `scripts/` | own checks: floorplan, clocks, hold buffers by path class, Vt mix, scan shift, four-state reset, read-back of the hand-off views; records: clock group table, worst paths by class |
+| `scripts/` | own checks: floorplan, clocks, hold buffers by path class, Vt mix, scan shift, four-state reset, read-back of the hand-off views; records: clock group table, worst paths by class, view manifest |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review, verification, integration notes |
 | `runs/` | runs table, run records and pictures |
