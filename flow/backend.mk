@@ -6,7 +6,8 @@
 # a stage and whose variables (B, OPENROAD, FLOW_TCL, SDC) it shares.
 
 .PHONY: cts route eco final views backend-checks check-clocks check-cells check-sims \
-        power-sources layout-picture clock-table worst-paths overview-picture view-manifest
+        power-sources layout-picture clock-table worst-paths overview-picture view-manifest \
+        check-abutment
 
 # ============================================================================
 # Stages
@@ -126,7 +127,13 @@ check-sims: $(B)/final/ohp_slice.odb $(B)/synth/ohp_slice.v
 	scripts/scan_shift_sim $(B)/final/ohp_slice.v
 	scripts/xprop_sim $(B)/synth/ohp_slice.v
 
-backend-checks: check-clocks check-cells check-sims
+# Spacing across the south edge shared with the mirrored neighbour slice,
+# which the block's design rule check does not see
+check-abutment: $(B)/final/ohp_slice.odb
+	$(PYTHON) scripts/check_abutment.py --gds $(B)/final/ohp_slice.gds \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+backend-checks: check-clocks check-cells check-sims check-abutment
 
 # ============================================================================
 # Records

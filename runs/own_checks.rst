@@ -35,11 +35,19 @@ words. Every check ends with a non-zero exit when it fails.
        is ever asserted
      - ``cycle 4 after reset: flit_out_valid=0 msg_in_ready=x cfg_ack=x``,
        ``XPROP FAILED: 400 cycles with an unknown control output``
+   * - ``scripts/check_abutment.py``
+     - run f16's GDS with one M5 box added (24 nm wide, from 30 nm above
+       the south edge), and again with one M4 box from the edge itself
+     - ``M5 0.072 163 0.060 FAIL`` and ``M4 0.072 116 0.000 FAIL``, each
+       with ``abutment check FAILED: 1 layers closer than their spacing
+       across the shared edge``
 
 The same checks passed on good inputs: the scan shift through the placed
 netlist and through the netlist after the clock tree and hold repair (89,
 129, 14 chains of 1,020 and one of 1,008 flops), and the reset simulation
-of the synthesized netlist (control outputs known for 400 cycles).
+of the synthesized netlist (control outputs known for 400 cycles), and
+the abutment check on run f16's GDS as written (nearest shapes across the
+shared edge 0.074 um apart on M5 against 0.072 um, 0.096 um on M4).
 
 The starting utilization is held by the floorplan check
 (``scripts/check_floorplan.tcl``, 51.82% on the r3 placement), so the back
