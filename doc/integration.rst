@@ -21,20 +21,16 @@ table names its own, so that a later run can replace it.
    ===============================  ==========================================================
    Source                           Content
    ===============================  ==========================================================
-   run f16's final database         clock latency (``scripts/check_clocks.tcl`` at SS, TT and
-                                    FF), the views of commit ``b68b728`` and their read-back
+   run f17's final database         release 1.0: pins, clock latency (``scripts/check_clocks.tcl``
+                                    at SS, TT and FF), scan chains, keep-out, south-edge
+                                    wiring and abutment, the views and their read-back
                                     (``make check-views``)
-   sign-off runs s14 and s15        sign-off, port slack and release run of run f16's database
-   run f15's final database         pins (the PINS section of f16's DEF is the same), scan
-                                    chains, keep-out and south-edge wiring
-   sign-off run s13                 power and static drop of run f15's database
+   sign-off runs s16 and s17        sign-off, port slack, power and static drop, and the
+                                    release run of run f17's database
    ===============================  ==========================================================
 
-Run f16 is run f15 with the clock-net ECO stage after the swaps: its stages
-up to the swaps gave f15's results, and the stage added two clock buffers
-and resized one clock tap, rerouting six clock nets. The tables still
-named after f15 and s13 were not taken again from f16; they are renewed
-with the release run.
+Run f17 is the release run, ``make signoff`` in a fresh clone of commit
+``034372f`` (``doc/release_1.0.rst``).
 
 1 Views
 =======
@@ -87,11 +83,11 @@ aside, so the models hold the block's timing without the 5% variation
 derate and the SRAM derates. They match the block timed without derates
 within 0.01 ps on setup and hold and within 0.8 ps on clock-to-output. The
 block's own derated timing is more pessimistic, by the amounts in the table
-below (run f16, views of commit ``b68b728``, model less derated block, ps). The chip must add the
+below (run f17, model less derated block, ps). The chip must add the
 variation derate to the slice's instance, or time the paths across the
 slice's pins flat with its netlist and SPEF.
 
-.. table:: Models against the block's derated timing, run f16 (ps)
+.. table:: Models against the block's derated timing, run f17 (ps)
 
    ================================  =================  =================  =================
    Arc                               SS                 TT                 FF
@@ -110,13 +106,13 @@ slice's pins flat with its netlist and SPEF.
 2 Pins
 ======
 
-The pins of run f15's final DEF are listed by interface in the table below.
+The pins of run f17's final DEF are listed by interface in the table below.
 Positions are pin centres in um from the south-west corner of the block.
 Buses are placed from the most significant bit. The pitch is the smallest
 distance between pins of one layer. Pins skip the tracks taken by supply
 straps, so some gaps are larger.
 
-.. table:: Pins of run f15
+.. table:: Pins of run f17
 
    =================  ======  =====  =====  ========  ===============  ====================================
    Interface          Edge    Layer  Count  Pitch     Span             Order
@@ -182,10 +178,10 @@ scan_clk. In mode ``func`` the scan ports are false paths.
 ---------
 
 The worst slack of each interface is given in the table below. It is taken
-from the per-endpoint slack table of sign-off run s14. The register inputs are 26 endpoints, because
+from the per-endpoint slack table of sign-off run s16. The register inputs are 26 endpoints, because
 ``cfg_wdata[31:8]`` is not read.
 
-.. table:: Worst port slack, sign-off run s14 (ps)
+.. table:: Worst port slack, sign-off run s16 (ps)
 
    ===================  =====  =========  =========  =========  =========  ======
    Interface            Ports  SS setup   SS hold    FF setup   FF hold    Mode
@@ -264,11 +260,11 @@ message reset.
 ======
 
 Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``. Each chain stays on
-one clock tree, so no lockup latch is needed. The chains of run f15 are listed
+one clock tree, so no lockup latch is needed. The chains of run f17 are listed
 in the table below (``flow/scan_stitch.tcl``, cut again by clock leaf by
 ``flow/scan_restitch.tcl``).
 
-.. table:: Scan chains of run f15
+.. table:: Scan chains of run f17
 
    ======  ============  ========  ===========
    Chain   Port bit      Clock     Flip-flops
@@ -295,31 +291,36 @@ M7 strap (``signoff/power_sources.toml``), 199 points on each net: 13 on each
 of the 13 full-height straps and 10 on each of the three over the keep-out's
 column. The analysis figures are given in the table below.
 
-.. table:: Power and static drop of run f15
+.. table:: Power and static drop of run f17
 
    ======================================  ===========================  ====================
    Figure                                  Value                        Source
    ======================================  ===========================  ====================
-   Macro power, each fakeregfile_128x64    3.0 mW (11 macros)           sign-off
-                                                                        configuration
+   Macro power, each fakeregfile_128x64    3.0 mW (11 macros, the two   sign-off
+                                           FIFO macros of 1.5 mW among  configuration
+                                           them)
    Macro power, each fakeram_256x128       4.0 mW (8 macros)            sign-off
                                                                         configuration
-   Power at TT on the bench's workload     209.78 mW                    sign-off run s13
-   Static drop, VDD                        2.60% (18.2 mV)              sign-off run s13
-   Static drop, VSS                        2.61% (18.3 mV)              sign-off run s13
+   Power at TT on the bench's workload     209.67 mW                    sign-off run s16
+   Static drop, VDD                        2.60% (18.2 mV)              sign-off run s16
+   Static drop, VSS                        2.61% (18.3 mV)              sign-off run s16
    Static drop limit of the block          3% of 0.70 V (21 mV) a rail  sign-off
                                                                         configuration
    ======================================  ===========================  ====================
 
-The limit applies to the block alone, measured from the feed points. The
-analysis holds every feed point at the nominal supply, so the chip's grid down
-to the M7 straps must keep its own drop within the chip's total budget less
-the block's 3%.
+The sign-off configuration gives the power of a macro by its master, so
+the two FIFO macros are taken at the 3 mW of the other 1R1W macros, which
+overstates the drop near them. The limit is measured from the feed points,
+which the analysis holds at the nominal supply, so the figures assume that
+the chip delivers 0.70 V to every point. The drops of the chip's grid and
+of the block add. With a chip budget of 3% a rail, the block takes 2.61% of
+it (run s16), and the chip's grid from its supply to the M7 straps is left
+0.39% (2.7 mV) a rail.
 
 8 Keep-out and abutment
 =======================
 
-The south-east corner (x 141.318 to 176.688 um, y 0 to 66.420 um in run f15)
+The south-east corner (x 141.318 to 176.688 um, y 0 to 66.420 um in run f17)
 is kept free of cells and signal wiring for the chip's process and voltage
 monitor and its sense wires, which the chip routes through it. It is a
 placement blockage and a routing blockage on M1 to M7. Only the supply straps
@@ -329,11 +330,42 @@ every layer and shows those strap ends as parts of the supply pins, so a
 chip router keeps its sense wires 0.25 um clear of the keep-out's north
 edge on M7 where they cross the straps' columns.
 
-The south edge has no pins, and the next slice abuts it. The rows and rails
-stop 2.16 um inside the die. Signal wiring of run f15 runs in that margin
-between x = 24.4 and 130.8 um, on M2 to M7, with wire centre lines down to
-0.06 um from the edge (final DEF). Because the block's design rule check stops at its own outline,
-the abutted edge must be checked with the neighbouring slice in place.
+The south edge has no pins, and the next slice abuts it. Because every slice
+needs its north edge for the message, register, clock and test pins, the
+slices abut in pairs, the second mirrored about the shared south edge. The
+rows and rails stop 2.16 um inside the die. Signal wiring of run f17 runs in
+that margin between x = 24.4 and 130.8 um, on M2 to M7, with wire centre
+lines down to 0.06 um from the edge (final DEF).
+
+The block's design rule check stops at its own outline, so ``make
+check-abutment`` places the GDS and its mirror image on the shared edge and
+measures, for every metal and via layer, the nearest shapes of the two
+slices. Each layer is held to the largest spacing of its rules in the kit's
+technology LEF (end-of-line, corner and wide-metal spacing included). The
+figures of run f17's GDS are given in the table below. Layers without a
+shape within 1.9 um of the edge (M1, M8, M9, V0, V1, V7 to V9) are left out.
+
+.. table:: Spacing across the shared south edge, run f17 (um)
+
+   ======  ===========  =======  ========================
+   Layer   Limit        Shapes   Nearest across the edge
+   ======  ===========  =======  ========================
+   M2      0.031        119      0.216
+   M3      0.031        334      0.086
+   M4      0.072        125      0.096
+   M5      0.072        162      0.074
+   M6      0.072        59       0.128
+   M7      0.075        10       0.106
+   V2      0.018        238      0.216
+   V3      0.034        167      0.096
+   V4      0.034        83       0.096
+   V5      0.034        106      0.128
+   V6      0.034        12       0.128
+   ======  ===========  =======  ========================
+
+The M5 margin is 2 nm. The check does not replace the chip's own design
+rule check across the joined edges, which must still be run on the merged
+layout.
 
 9 Estimates
 ===========
@@ -354,7 +386,7 @@ estimate, as listed in the table below.
                                    drop follows from the power
    ==============================  ==========================================================
 
-Note that the interface paths of run f15 contain no macro, so their slack
+Note that the interface paths of run f17 contain no macro, so their slack
 does not move with the SRAM view. The clock latency and insertion delay
 (section 4) rest on the standard-cell views of each corner only, since no
 clock path passes through a macro.

@@ -315,6 +315,26 @@ view and is an estimate.
      - 0 (router and sign-off)
      - 9,894
      - f16_closure.rst
+   * - f17
+     - 3cecf44
+     - release 1.0, clean checkout through sign-off, release and views
+     - +14.3
+     - 0
+     - +3.7
+     - 0
+     - 0 (router and sign-off)
+     - 9,894
+     - f17_release.rst
+
+Row f17 is the release run of release 1.0 (f17_release.rst): ``make
+signoff`` in a fresh clone of commit ``034372f``, then ``make release``,
+``make views`` and ``make check-views``. Its commit changes only the
+scripts of the hand-off views against f16's. Every stage printed f16's
+result lines, and the final DEF, netlist and views are byte-identical to
+f16's. Sign-off run s16 ended SIGNOFF PASS with the figures of s14, every
+own check passed, and the release run s17 ended SIGNOFF PASS with the
+release bars. The abutment check, added after the run's commit, passed on
+its GDS.
 
 Row f16 gives sign-off's figures of run s14 on its final database
 (f16_closure.rst): ``make signoff`` in a fresh clone of commit

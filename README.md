@@ -7,59 +7,59 @@ GCC2 HDLC channels of up to 512 ODUs, and delivers every flit 8 cycles later.
 It is built flat in ASAP7 with 19 SRAM macros and about 50,000 cells, by the
 Yosys and OpenROAD Tcl flow in `flow/`.
 
-<img src="runs/overview.png" width="300" alt="Final placement of ohp_slice in run f16, cell density per 4 um bin from white (0) to dark red (100%): GCC and APS macros in the centre, eight context (CTX) macros and the BIP macro along the south edge, two message FIFO (MSG) macros in the north-west corner, hatched keep-out in the south-east corner, flit input pins on the west edge and flit output pins on the east edge (M4 blue, M6 orange), and register, message, clock and scan pins on the north edge">
+<img src="runs/overview.png" width="300" alt="Final placement of ohp_slice in run f17 (release 1.0), cell density per 4 um bin from white (0) to dark red (100%): GCC and APS macros in the centre, eight context (CTX) macros and the BIP macro along the south edge, two message FIFO (MSG) macros in the north-west corner, hatched keep-out in the south-east corner, flit input pins on the west edge and flit output pins on the east edge (M4 blue, M6 orange), and register, message, clock and scan pins on the north edge">
 
-The design is **signed off** at commit `603b38a`. Run f16, `make signoff`
-in a fresh clone of that commit, with the SRAMs' setup and hold checks
-scaled to the corner and the clock-net ECO stage after the swaps, built
-the GDS; its sign-off run s14 ended `SIGNOFF PASS` at the locked limits,
-every own check passed, and `make release` on the same database (run s15)
+This is **release 1.0**, built from commit `034372f`. Run f17, `make
+signoff` in a fresh clone of that commit, built the GDS and the hand-off
+views; its sign-off run s16 ended `SIGNOFF PASS` at the locked limits,
+every own check passed, and `make release` on the same database (run s17)
 ended `SIGNOFF PASS` with the release bars. `signoff/pending` is empty.
-The record is `runs/f16_closure.rst`.
+The release note, with the views' sizes and SHA-256 sums and every open
+item, is `doc/release_1.0.rst`, and the run record `runs/f17_release.rst`.
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). Run f16 ran
-`make signoff` and then `make release` on commit `603b38a`, whose stage
-scripts, constraints and RTL (frozen at commit `dfecb93`) are those of this
-commit; sign-off run s14 is its sign-off and s15 its release run. Later
-commits changed only the scripts of the hand-off views and their read-back
-(`flow/views.tcl`, `flow/ideal_drivers.tcl`, `scripts/port_timing.tcl`,
-`scripts/view_manifest.py`; views of run f16 in `runs/v2_views.rst`),
-records and documents. Setup, hold, port timing, power and the
-block's Liberty models rest on the SRAMs' typical-only Liberty view,
-scaled to each corner (`doc/specification.rst`, section 3), and are
-estimates.
+Each figure names the run that made it (records in `runs/`). Run f17 ran
+`make signoff`, `make release` and `make views` on commit `034372f`;
+sign-off run s16 is its sign-off and s17 its release run. Its stages gave
+run f16's results, its final DEF, netlist, abstract, models and SDC views
+are byte-identical to f16's, and its GDS holds the same layout. Later
+commits add the abutment check (`make check-abutment`, run on f17's GDS) and
+the records; they change no stage, constraint or view script. The RTL is
+frozen at commit `dfecb93`. Setup, hold, port timing, power and the block's
+Liberty models rest on the SRAMs' typical-only Liberty view, scaled to each
+corner (`doc/specification.rst`, section 3), and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 flit per cycle | 1.000 | s14 bench `workload` |
-| Latency | at most 12 cycles, the same for every flit | 8, spread 0 | s14 bench, all twelve runs |
-| Size | about 50,000 cells | 49,971 synthesized (+19 macros), 68,138 in the final database (macros, taps and fill left out) | f16 |
-| Starting utilization | 52% | 51.7% | f14 floorplan, the same outline in f16 |
-| Outline | 46,943 um2 at most, 1.5 times as tall as wide | 176.688 x 265.680 um (1.504), 46,942 um2 | s14 `goals` |
-| Flit pins | M4 and M6, west in, east out | 634 on M4, 404 on M6 each edge | f16 |
-| Setup, SS (estimate) | no negative slack | +14.3 ps (func); shift +4,354.4 ps; TT +256.9 ps | s14 |
-| Hold, FF (estimate) | no negative slack | +3.7 ps (func and shift); SS +17.3 ps (func), +14.4 ps (shift) | s14 |
-| SRAM checks (estimate) | scaled to the corner | 68.25 ps setup and hold at SS, 52.5 ps at FF; every macro endpoint within slack | s14 |
-| Insertion delay, skew (routed) | 350 ps, 80 ps | 329.4 ps; skew 75.5 ps at SS (253.8 to 329.4 ps), 62.4 ps at FF | f16, `scripts/check_clocks.tcl` |
-| Scheduled latency (routed) | within 15 ps at SS and FF | every group; FIFO write join 93.0 ps against 88 +/- 15 ps at SS | f16 |
-| Hold buffers | under 10% of cell area | 10,290, 7.58% (750.1 um2); delay pipe 3.67%, scan 1.06%, flit ports 0.97% | f16 final database |
-| SLVT share | at most 32% of cells | 8.68% | f16 final database |
-| Detailed routing | no violation | none (router and sign-off) | s14 |
-| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | s14 |
-| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 90.0% | s14 |
-| Scan shift | every chain | 16 chains pass on the final netlist | f16, `scripts/scan_shift_sim` |
-| Four-state reset | no unknown control output | passes on the synthesized netlist | f16, `scripts/xprop_sim` |
-| Equivalence, structure, crossings, LVS | pass | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | s14 |
-| Gate-level runs on the final netlist | pass | pass | s14 |
-| DRC | clean | no judged marker (41,583 markers in rules that stock blocks break too are not judged) | s14 |
-| Clock slew | 60 ps at TT | 42.0 ps | s14 |
-| Port skew | 50 ps | core_clk 44.2 ps at SS, 40.1 ps at TT, 37.4 ps at FF | s14 |
-| Slew | Liberty and SDC limits | no pin over | s14 |
-| Static IR drop (estimate) | 3% per rail | 2.61% | s14, feed points every 20 um on the M7 straps |
-| Power (estimate) | (reported) | 209.7 mW at TT on the bench's workload | s14 |
-| Release bars | nothing open, figures as recorded | pass, 18 recorded figures within tolerance | s15 |
+| Throughput | 1 flit per cycle | 1.000 | s16 bench `workload` |
+| Latency | at most 12 cycles, the same for every flit | 8, spread 0 | s16 bench, all twelve runs |
+| Size | about 50,000 cells | 49,971 synthesized (+19 macros), 68,138 in the final database (macros, taps and fill left out) | f17 |
+| Starting utilization | 52% | 51.7% | f14 floorplan, the same outline in f17 |
+| Outline | 46,943 um2 at most, 1.5 times as tall as wide | 176.688 x 265.680 um (1.504), 46,942 um2 | s16 `goals` |
+| Flit pins | M4 and M6, west in, east out | 634 on M4, 404 on M6 each edge | f17 |
+| Setup, SS (estimate) | no negative slack | +14.3 ps (func); shift +4,354.4 ps; TT +256.9 ps | s16 |
+| Hold, FF (estimate) | no negative slack | +3.7 ps (func and shift); SS +17.3 ps (func), +14.4 ps (shift) | s16 |
+| SRAM checks (estimate) | scaled to the corner | 68.25 ps setup and hold at SS, 52.5 ps at FF; every macro endpoint within slack | s16 |
+| Insertion delay, skew (routed) | 350 ps, 80 ps | 329.4 ps; skew 75.5 ps at SS (253.8 to 329.4 ps), 62.4 ps at FF | f17, `scripts/check_clocks.tcl` |
+| Scheduled latency (routed) | within 15 ps at SS and FF | every group; FIFO write join 93.0 ps against 88 +/- 15 ps at SS | f17 |
+| Hold buffers | under 10% of cell area | 10,290, 7.58% (750.1 um2); delay pipe 3.67%, scan 1.06%, flit ports 0.97% | f17 final database |
+| SLVT share | at most 32% of cells | 8.68% | f17 final database |
+| Detailed routing | no violation | none (router and sign-off) | s16 |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | s16 |
+| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 90.0% | s16 |
+| Scan shift | every chain | 16 chains pass on the final netlist | f17, `scripts/scan_shift_sim` |
+| Four-state reset | no unknown control output | passes on the synthesized netlist | f17, `scripts/xprop_sim` |
+| Equivalence, structure, crossings, LVS | pass | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | s16 |
+| Gate-level runs on the final netlist | pass | pass | s16 |
+| DRC | clean | no judged marker (41,583 markers in rules that stock blocks break too are not judged) | s16 |
+| Clock slew | 60 ps at TT | 42.0 ps | s16 |
+| Port skew | 50 ps | core_clk 44.2 ps at SS, 40.1 ps at TT, 37.4 ps at FF | s16 |
+| Slew | Liberty and SDC limits | no pin over | s16 |
+| Static IR drop (estimate) | 3% per rail | 2.61% | s16, feed points every 20 um on the M7 straps |
+| Power (estimate) | (reported) | 209.7 mW at TT on the bench's workload | s16 |
+| Release bars | nothing open, figures as recorded | pass, 18 recorded figures within tolerance | s17 |
+| Abutment | no spacing rule broken across the shared south edge | nearest shapes 0.074 um apart on M5 (limit 0.072 um), 0.096 um on M4 | f17 GDS, `scripts/check_abutment.py` |
 
 ## Layout of the repository
 
@@ -70,7 +70,7 @@ estimates.
 | `tb/` | self-checking testbench and reference model |
 | `constraints/` | SDC of modes `func` and `shift`, by clock and interface |
 | `flow/` | one Yosys or OpenROAD script per stage, driven by the Makefile |
-| `scripts/` | own checks: floorplan, clocks, hold buffers by path class, Vt mix, scan shift, four-state reset, read-back of the hand-off views; records: clock group table, worst paths by class, view manifest |
+| `scripts/` | own checks: floorplan, clocks, hold buffers by path class, Vt mix, scan shift, four-state reset, read-back of the hand-off views, abutment; records: clock group table, worst paths by class, view manifest |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review, verification, integration notes |
 | `runs/` | runs table, run records and pictures |
@@ -100,6 +100,7 @@ the database that it built:
 | `make clock-table RUN=name` | the clock check at SS, TT and FF, then `doc/clock_groups.rst` |
 | `make worst-paths` | the five worst setup paths at SS and hold paths at FF of each mode, by class, from sign-off's reports |
 | `make overview-picture` | the picture above, from the final DEF |
+| `make check-abutment` | the GDS and its mirror image abutted on the south edge, every metal and via layer held to its largest spacing in the kit's technology LEF (also part of `make signoff`'s own checks) |
 | `make view-manifest RUN=name COMMIT=hash` | the views with their sizes and SHA-256 sums, `doc/release_views.rst`, for the release note |
 
 ## State
@@ -131,8 +132,16 @@ estimate, and only the touched nets are routed again. In run f16 it added
 two buffers and resized one tap (port skew 37.4 ps at FF, clock slew
 42.0 ps, FIFO write join 93.0 ps at SS, register skew 62.4 ps at FF).
 
-Open: the release run of release 1.0, from a clean checkout after this
-closure has landed, and its release note.
+Closed by run f17: release 1.0, from a clean checkout of commit `034372f`
+through sign-off, the release bars and the views, with its release note
+(`doc/release_1.0.rst`), the integration notes and the clock group table
+from its database, and the abutment check on its GDS.
+
+Open: nothing in sign-off. The items outside sign-off's checks, each with
+its reason and what chip integration must do, are listed in the release
+note, section 3 (SRAM views typical only, models without derates, macro
+layout and LVS, stock DRC markers, keep-out strap ends, abutment margin,
+static drop share, thin hold margin, memory test, mutant survivors).
 
 Every session that repairs timing in mode shift (the shift hold stage
 after the tree, the ECO's shift session and the swap session) holds the
@@ -170,15 +179,15 @@ it only in the implant layer, so:
   slower cells took hold from -1.9 to +3.0 ps; in run f14 setup needed no
   swap (+12.9 ps) and one slower cell took hold from +3.0 to +4.9 ps.
 
-The run path is one `make signoff` in a fresh clone. In run f16 it took
-8,071 s on 12 threads: 5 minutes of stages to the placed database, 38 more
-through the first detailed route, 29 for the ECO and its route of the whole
-level, 4 for the swaps, 20 for the clock-net ECO, then fill, the views,
-sign-off (16 minutes), the own checks and the bench; `make release` took
-19 minutes more (`runs/f16_closure.rst`).
+The run path is one `make signoff` in a fresh clone. In run f17 it took
+7,800 s on 12 threads: 4 minutes of stages to the placed database, 32 more
+through the first detailed route, 26 for the ECO and its route of the whole
+level, 3 for the swaps, 19 for the clock-net ECO, then fill, the views,
+sign-off (20 minutes), the own checks and the bench; `make release` took
+24 minutes more (`runs/f17_release.rst`).
 
 Left alone: margins stay thin. Hold at FF is +3.7 ps in both modes and
-setup at SS +14.3 ps (run s14); the clock-net ECO's buffer made the
+setup at SS +14.3 ps (run s16); the clock-net ECO's buffer made the
 west-edge flit input registers earlier at FF, which took their worst hold
 path to the delay pipe from +7.3 to +3.7 ps. The mutant survivors and why no run can
 show them are in `doc/verification.rst`, section 7. The Liberty models are
