@@ -7,10 +7,10 @@
 ohp_slice release 1.0
 =====================
 
-Release 1.0 is the hardened slice ``ohp_slice`` of commit ``034372f``, built
-by run f17: ``make signoff FLOW_THREADS=12`` in a fresh clone of that commit
-with an empty build folder, then ``make release`` and ``make views`` on the
-database that it built. Its sign-off run s16 ended ``SIGNOFF PASS`` at the
+Release 1.0 is the hardened slice ``ohp_slice`` of commit ``034372f``. Run
+f17 built it with ``make signoff FLOW_THREADS=12`` in a fresh clone of that
+commit with an empty build folder, followed by ``make release`` and ``make
+views`` on the database that it built. Its sign-off run s16 ended ``SIGNOFF PASS`` at the
 locked limits, every own check passed, and the release run s17 ended
 ``SIGNOFF PASS`` with the release bars. The run is recorded in
 ``runs/f17_release.rst``. The RTL is that of commit ``dfecb93``, frozen.
