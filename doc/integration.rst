@@ -58,8 +58,13 @@ final database, and ``make final`` writes the GDS and DEF under
    ohp_slice_SS.spef         parasitics extracted from the final database, one file a corner
    ohp_slice_TT.spef
    ohp_slice_FF.spef
-   ohp_slice_func.sdc        mode ``func`` constraints as the block is timed
-   ohp_slice_shift.sdc       mode ``shift`` constraints as the block is timed
+   ohp_slice_func_SS.sdc     mode ``func`` constraints as the block is timed, with the SS
+                             derates
+   ohp_slice_func_TT.sdc     the same with the TT derates
+   ohp_slice_func_FF.sdc     the same with the FF derates
+   ohp_slice_shift_SS.sdc    mode ``shift`` constraints as the block is timed, with the SS
+                             derates
+   ohp_slice_shift_FF.sdc    the same with the FF derates
    ========================  ===================================================================
 
 Each timing model is written in an OpenROAD session that holds only its own
@@ -71,9 +76,12 @@ aside for the models, and the SDC views keep the drivers. Up to commit
 clock ports' among them (8 ps more clock to output at SS), because
 ``set_drive 0`` does not take a driving cell away in OpenSTA.
 The kit has one set of extraction rules, so the three SPEF files hold the same
-values. Each SDC view is written in the slow session and carries the slow
-corner's derates (``constraints/derates.sdc`` gives those of TT and FF), so
-it must be read with the SS views, or its derates replaced at TT and FF.
+values. Each SDC view is written in the session of its corner and carries
+that corner's derates from ``constraints/derates.sdc``: the 5% variation
+derate on cells and nets, and the SRAMs' delay and check derates of the
+corner (``doc/specification.rst``, section 3). Up to
+release 1.0 one SDC view a mode was written in the slow session and carried
+the SS derates.
 
 ``make check-views`` reads every view back: the GDS and LEF in KLayout, the
 Liberty models, the netlist with each SPEF and the SDC of each mode in

@@ -53,7 +53,7 @@ release run's build folder. What each view holds is given in the
 integration notes (``doc/integration.rst``, section 1), and
 ``make check-views`` read every view back in run f17.
 
-.. include:: release_views.rst
+.. include:: release_1.0_views.rst
 
 3 Open items
 ============

@@ -42,11 +42,16 @@ $(B)/eco_nets.spef: $(B)/eco_vt_shift.odb flow/extract.tcl $(FLOW_TCL)
 	$(call extract,eco_vt_shift.odb,eco_nets.spef,extract_nets)
 
 $(eval $(call stage,eco_clock_nets,eco_clock_nets.odb,$(B)/eco_nets.spef,$(B)/eco_vt_shift.odb flow/clock_schedule.tcl $(SDC)))
-$(eval $(call stage,finish,final/ohp_slice.odb,$(B)/eco_clock_nets.odb))
+# Parasitics after the clock-net ECO, read by the hold-margin ECO at FF
+$(B)/eco_hold.spef: $(B)/eco_clock_nets.odb flow/extract.tcl $(FLOW_TCL)
+	$(call extract,eco_clock_nets.odb,eco_hold.spef,extract_hold)
+
+$(eval $(call stage,eco_hold,eco_hold.odb,$(B)/eco_hold.spef,$(B)/eco_clock_nets.odb $(SDC)))
+$(eval $(call stage,finish,final/ohp_slice.odb,$(B)/eco_hold.odb))
 
 cts: $(B)/post_cts.odb
 route: $(B)/routed.odb
-eco: $(B)/eco_clock_nets.odb
+eco: $(B)/eco_hold.odb
 final: $(B)/final/ohp_slice.odb
 
 # Routed layout picture, wires on M2 to M7
@@ -76,12 +81,15 @@ $(B)/views/ohp_slice_shift_%.lib: $(B)/views/ohp_slice_%.lib
 	  { grep -E '^(==|\[(WARNING|ERROR)|Error|worst|views)' || true; }
 	test -s $@
 
-$(B)/views/ohp_slice_shift.sdc: $(B)/views/ohp_slice_shift_SS.lib
+# The SDC views, one a mode and corner, come with the models.
+$(B)/views/ohp_slice_func_%.sdc: $(B)/views/ohp_slice_%.lib
 	test -s $@
 
-views: $(foreach corner,$(VIEW_CORNERS),$(B)/views/ohp_slice_$(corner).lib) \
-       $(foreach corner,$(SHIFT_CORNERS),$(B)/views/ohp_slice_shift_$(corner).lib) \
-       $(B)/views/ohp_slice_shift.sdc
+$(B)/views/ohp_slice_shift_%.sdc: $(B)/views/ohp_slice_shift_%.lib
+	test -s $@
+
+views: $(foreach corner,$(VIEW_CORNERS),$(B)/views/ohp_slice_$(corner).lib $(B)/views/ohp_slice_func_$(corner).sdc) \
+       $(foreach corner,$(SHIFT_CORNERS),$(B)/views/ohp_slice_shift_$(corner).lib $(B)/views/ohp_slice_shift_$(corner).sdc)
 
 # Read-back of the views by KLayout and OpenSTA, and the timing models' port
 # arcs against the block's own. The views are checked as found, so a missing
@@ -139,11 +147,11 @@ backend-checks: check-clocks check-cells check-sims check-abutment
 # Records
 # ============================================================================
 
-# Views with their sizes and SHA-256 sums for the release note; RUN and
-# COMMIT name the run that wrote them and its commit
+# Views with their sizes and SHA-256 sums for the release note; RELEASE,
+# RUN and COMMIT name the release, the run that wrote them and its commit
 view-manifest:
-	$(if $(and $(RUN),$(COMMIT)),,$(error RUN and COMMIT name the run, for example make view-manifest RUN=f16 COMMIT=603b38a))
-	$(PYTHON) scripts/view_manifest.py --build $(B) --run $(RUN) --commit $(COMMIT) --output doc/release_views.rst
+	$(if $(and $(RELEASE),$(RUN),$(COMMIT)),,$(error RELEASE, RUN and COMMIT name the release and run, for example make view-manifest RELEASE=1.1 RUN=f18 COMMIT=603b38a))
+	$(PYTHON) scripts/view_manifest.py --build $(B) --run $(RUN) --commit $(COMMIT) --output doc/release_$(RELEASE)_views.rst
 
 # Clock group tables of the integration notes, from the clock check's tables
 # at SS, TT and FF; RUN names the run that built the database

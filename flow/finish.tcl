@@ -6,7 +6,7 @@ source flow/open.tcl
 stage_start finish
 
 read_physical_views
-read_db $build_dir/eco_clock_nets.odb
+read_db $build_dir/eco_hold.odb
 set final_dir $build_dir/final
 file mkdir $final_dir
 

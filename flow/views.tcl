@@ -5,8 +5,8 @@
 # VIEW_CORNER (slow, typical or fast) picks the corner of the Liberty model
 # and the SPEF. With several corners loaded, the fast model would get the
 # slow clock-to-output, so make runs this script once a corner and mode.
-# VIEW_MODE=shift writes the shift mode's model (ohp_slice_shift_SS.lib) and,
-# at the slow corner, its SDC. It reads the SPEF of the func session.
+# VIEW_MODE=shift writes the shift mode's model (ohp_slice_shift_SS.lib) and
+# its SDC (ohp_slice_shift_SS.sdc). It reads the SPEF of the func session.
 
 source flow/open.tcl
 source flow/ideal_drivers.tcl
@@ -56,12 +56,12 @@ write_timing_model -library_name $model_name -cell_name ohp_slice $view_dir/$mod
 report_worst_slack -max
 report_worst_slack -min
 
-# The SDC view holds the block's constraints as the flow read them: the
-# ports' drivers and loads of constraints/electrical.sdc are set again.
-if {$corner eq "slow"} {
-    source constraints/electrical.sdc
-    write_sdc -no_timestamp $view_dir/ohp_slice_$mode.sdc
-}
+# The SDC view holds the block's constraints as the flow read them, with
+# this corner's derates (constraints/derates.sdc picks them by the session's
+# role): the ports' drivers and loads of constraints/electrical.sdc are set
+# again. Each corner and mode has its own SDC view.
+source constraints/electrical.sdc
+write_sdc -no_timestamp $view_dir/ohp_slice_${mode}_$suffix.sdc
 
 # ============================================================================
 # Corner-free views

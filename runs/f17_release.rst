@@ -167,7 +167,7 @@ The abutment check's nearest shapes across the shared south edge are
 
 ``make view-manifest RUN=f17 COMMIT=034372f``, with ``B`` set to the release
 clone's build folder, wrote the sizes and SHA-256
-sums of the views into ``doc/release_views.rst``, which the release note
+sums of the views into ``doc/release_1.0_views.rst``, which the release note
 (``doc/release_1.0.rst``) includes.
 
 6. Result

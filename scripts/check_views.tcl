@@ -102,8 +102,8 @@ if {$step eq "netlist"} {
         if {[llength $loaded] || $partial} { fail "$suffix SPEF leaves loaded nets unannotated, first [lindex $loaded 0]" }
     }
 
-    # The SDC is written at the slow corner, so its derates are the SS ones.
-    set sdc_file [need_file $view_dir/ohp_slice_$mode.sdc]
+    # Each corner's SDC view carries that corner's derates.
+    set sdc_file [need_file $view_dir/ohp_slice_${mode}_$suffix.sdc]
     run_quiet "SDC $mode" { read_sdc $sdc_file }
     puts [format "sdc      %s  %d clocks  worst slack setup %.2f  hold %.2f ps" $mode \
               [llength [all_clocks]] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
@@ -171,7 +171,7 @@ set_propagated_clock [all_clocks]
 
 # Port loads of the mode's SDC view
 set loads {}
-set sdc [open [need_file $view_dir/ohp_slice_$mode.sdc]]
+set sdc [open [need_file $view_dir/ohp_slice_${mode}_$suffix.sdc]]
 while {[gets $sdc line] >= 0} {
     if {[regexp {^set_load -pin_load (\S+) \[get_ports \{(.+)\}\]$} $line -> load port]} {
         dict set loads $port $load

@@ -95,13 +95,13 @@ the database that it built:
 | Target | What it does |
 |---|---|
 | `make release` | sign-off with the release bars: nothing may be open, and the figures are held to `runs/signoff.csv` |
-| `make views` | GDS, LEF abstract, Liberty models of mode `func` at SS, TT and FF and of mode `shift` at SS and FF, netlist, SPEF per corner, SDC of both modes (`build/flow/views`) |
+| `make views` | GDS, LEF abstract, Liberty models of mode `func` at SS, TT and FF and of mode `shift` at SS and FF, netlist, SPEF per corner, SDC of each mode and corner with that corner's derates (`build/flow/views`) |
 | `make check-views` | reads every view back (KLayout for the GDS and LEF, OpenSTA for the rest) and holds three port arcs of each interface in every model to the block's own timing |
 | `make clock-table RUN=name` | the clock check at SS, TT and FF, then `doc/clock_groups.rst` |
 | `make worst-paths` | the five worst setup paths at SS and hold paths at FF of each mode, by class, from sign-off's reports |
 | `make overview-picture` | the picture above, from the final DEF |
 | `make check-abutment` | the GDS and its mirror image abutted on the south edge, every metal and via layer held to its largest spacing in the kit's technology LEF (also part of `make signoff`'s own checks) |
-| `make view-manifest RUN=name COMMIT=hash` | the views with their sizes and SHA-256 sums, `doc/release_views.rst`, for the release note |
+| `make view-manifest RELEASE=n RUN=name COMMIT=hash` | the views with their sizes and SHA-256 sums, `doc/release_n_views.rst`, for the release note |
 
 ## State
 
