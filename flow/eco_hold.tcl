@@ -16,12 +16,13 @@
 # patches). With one corner loaded the SRAM checks and derates are those of
 # FF, as at sign-off; the flow's two-corner sessions read them at SS.
 #
-# The paths that it repairs are register to register inside the block (the
-# delay pipe and its input registers, the line-side output registers, the
-# message and register ports), and each had 195 ps or more of setup slack
-# at SS in run f17 (sign-off run s16). Shift mode has the same endpoints at
-# FF below the margin but for a few (none below 10 ps in s16), so func
-# alone is repaired; sign-off judges both modes.
+# The paths that it repairs are register to register inside the block: in
+# run f17 (sign-off run s16), 175 endpoints under 10 ps at FF, 137 of them
+# in the delay pipe, 25 at the stage 7 registers (pipe_s7), 4 at the flit
+# output registers, and 9 in the message FIFO, register port, context
+# store, GCC framer and PM/TCM builder; each had 190 ps or more of setup
+# slack at SS. Each of the 172 endpoints under 10 ps at FF in mode shift
+# was one of these, so func alone is repaired; sign-off judges both modes.
 #
 # Only the new buffers move: every other cell is locked through legalization,
 # and only the nets of the new buffers and of the pins that they split lose
