@@ -70,7 +70,7 @@ view_role_SS := slow
 view_role_TT := typical
 view_role_FF := fast
 
-$(B)/views/ohp_slice_%.lib: $(B)/final/ohp_slice.odb flow/views.tcl flow/ideal_drivers.tcl $(FLOW_TCL) $(SDC)
+$(B)/views/ohp_slice_%.lib: $(B)/final/ohp_slice.odb flow/views.tcl flow/ideal_drivers.tcl flow/shift_enable.tcl $(FLOW_TCL) $(SDC)
 	@mkdir -p $(B)/views $(B)/logs
 	VIEW_CORNER=$(view_role_$*) $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/logs/views_$*.log | \
 	  { grep -E '^(==|\[(WARNING|ERROR)|Error|worst|views)' || true; }

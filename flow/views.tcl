@@ -22,6 +22,21 @@ read_db $build_dir/final/ohp_slice.odb
 set view_dir $build_dir/views
 file mkdir $view_dir
 
+# In mode shift the scan enable is held on the registers' SE pins while the
+# model is written (flow/shift_enable.tcl), so that the clock gates pass the
+# clock, as sign-off times them. Held at the port, OpenSTA passes no edge
+# through the gates and the gated registers go untimed: on probe e5's
+# database the shift models then had no arc on the flit outputs, and the
+# port budgets of constraints/interfaces.sdc, which follow the registers'
+# mean clock arrival, took another reference register, so that the SDC view
+# read back gave +5.5 ps of hold at SS where sign-off reads +14.3 ps. The
+# SDC view then holds the enable on the port again, as constraints/shift.sdc
+# does.
+if {$mode eq "shift"} {
+    source flow/shift_enable.tcl
+    hold_scan_enable_on_pins
+}
+
 # ============================================================================
 # Parasitics
 # ============================================================================
@@ -61,6 +76,10 @@ report_worst_slack -min
 # role): the ports' drivers and loads of constraints/electrical.sdc are set
 # again. Each corner and mode has its own SDC view.
 source constraints/electrical.sdc
+if {$mode eq "shift"} {
+    unset_case_analysis [register_scan_enables]
+    flow_set_case_analysis 1 [get_ports scan_en]
+}
 write_sdc -no_timestamp $view_dir/ohp_slice_${mode}_$suffix.sdc
 
 # ============================================================================

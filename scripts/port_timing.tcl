@@ -22,7 +22,13 @@ read_timing_views $corner
 read_db $build_dir/final/ohp_slice.odb
 read_spef $spef_file
 set ::clock_tree_built 1
-# The model is written with ideal input drivers, so the block is timed alike.
+# The model is written with ideal input drivers, and in mode shift with the
+# scan enable held on the registers' SE pins (flow/views.tcl), so the block
+# is timed alike.
+if {$mode eq "shift"} {
+    source flow/shift_enable.tcl
+    hold_scan_enable_on_pins
+}
 read_constraints_ideal constraints/$mode.sdc
 
 # ============================================================================
