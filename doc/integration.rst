@@ -21,16 +21,16 @@ table names its own, so that a later run can replace it.
    ===============================  ==========================================================
    Source                           Content
    ===============================  ==========================================================
-   run f17's final database         release 1.0: pins, clock latency (``scripts/check_clocks.tcl``
+   run f18's final database         release 1.1: pins, clock latency (``scripts/check_clocks.tcl``
                                     at SS, TT and FF), scan chains, keep-out, south-edge
                                     wiring and abutment, the views and their read-back
                                     (``make check-views``)
-   sign-off runs s16 and s17        sign-off, port slack, power and static drop, and the
-                                    release run of run f17's database
+   sign-off runs s19 and s20        sign-off, port slack, power and static drop, and the
+                                    release run of run f18's database
    ===============================  ==========================================================
 
-Run f17 is the release run, ``make signoff`` in a fresh clone of commit
-``034372f`` (``doc/release_1.0.rst``).
+Run f18 is the release run, ``make signoff`` in a fresh clone, at commit
+``575472b`` (``doc/release_1.1.rst``).
 
 1 Views
 =======
@@ -83,6 +83,19 @@ corner (``doc/specification.rst``, section 3). Up to
 release 1.0 one SDC view a mode was written in the slow session and carried
 the SS derates.
 
+The shift views are written with the scan enable held on the scan
+flip-flops' SE pins, as the flow's shift repair sessions hold it
+(``flow/shift_enable.tcl``), and the shift SDC views hold it on the
+``scan_en`` port, as ``constraints/shift.sdc`` does. Held on the port in
+OpenSTA, the enable also reaches the clock gates' test enables, OpenSTA
+passes no clock edge through the gates, and the registers behind them go
+untimed. Release 1.0's shift views were written so: its shift models had no
+clock-to-output arc on the flit outputs, whose registers are gated, and its
+shift SDC views took their port budgets from another reference register
+than sign-off does. A chip that times the slice in mode ``shift`` with
+OpenSTA and the SDC view meets the same limit: the gated registers are
+untimed there, while sign-off times them.
+
 ``make check-views`` reads every view back: the GDS and LEF in KLayout, the
 Liberty models, the netlist with each SPEF and the SDC of each mode in
 OpenSTA. It also compares three port arcs of each interface in every model
@@ -91,11 +104,11 @@ aside, so the models hold the block's timing without the 5% variation
 derate and the SRAM derates. They match the block timed without derates
 within 0.01 ps on setup and hold and within 0.8 ps on clock-to-output. The
 block's own derated timing is more pessimistic, by the amounts in the table
-below (run f17, model less derated block, ps). The chip must add the
+below (runs f17 and f18, the same to 0.1 ps; model less derated block, ps). The chip must add the
 variation derate to the slice's instance, or time the paths across the
 slice's pins flat with its netlist and SPEF.
 
-.. table:: Models against the block's derated timing, run f17 (ps)
+.. table:: Models against the block's derated timing, runs f17 and f18 (ps)
 
    ================================  =================  =================  =================
    Arc                               SS                 TT                 FF
@@ -114,13 +127,14 @@ slice's pins flat with its netlist and SPEF.
 2 Pins
 ======
 
-The pins of run f17's final DEF are listed by interface in the table below.
+The pins of run f18's final DEF, whose PINS section is that of run f17, are
+listed by interface in the table below.
 Positions are pin centres in um from the south-west corner of the block.
 Buses are placed from the most significant bit. The pitch is the smallest
 distance between pins of one layer. Pins skip the tracks taken by supply
 straps, so some gaps are larger.
 
-.. table:: Pins of run f17
+.. table:: Pins of run f18
 
    =================  ======  =====  =====  ========  ===============  ====================================
    Interface          Edge    Layer  Count  Pitch     Span             Order
@@ -186,22 +200,22 @@ scan_clk. In mode ``func`` the scan ports are false paths.
 ---------
 
 The worst slack of each interface is given in the table below. It is taken
-from the per-endpoint slack table of sign-off run s16. The register inputs are 26 endpoints, because
+from the per-endpoint slack table of sign-off run s19. The register inputs are 26 endpoints, because
 ``cfg_wdata[31:8]`` is not read.
 
-.. table:: Worst port slack, sign-off run s16 (ps)
+.. table:: Worst port slack, sign-off run s19 (ps)
 
    ===================  =====  =========  =========  =========  =========  ======
    Interface            Ports  SS setup   SS hold    FF setup   FF hold    Mode
    ===================  =====  =========  =========  =========  =========  ======
-   Flit input           1,038  341.8      17.3       457.7      15.8       func
-   Flit output          1,038  223.8      72.1       345.4      25.4       func
-   Message input        65     908.1      25.1       967.6      9.8        func
+   Flit input           1,038  341.7      17.2       457.7      15.8       func
+   Flit output          1,038  223.0      72.1       344.9      25.3       func
+   Message input        65     908.1      25.6       967.6      10.1       func
    ``msg_in_ready``     1      697.6      288.0      865.8      144.4      func
-   Register input       26     4,572.0    31.6       4,632.5    10.0       func
-   Register output      33     4,340.1    283.0      4,509.4    149.9      func
-   ``scan_in``          16     6,903.8    40.4       6,990.4    13.7       shift
-   ``scan_out``         16     6,893.4    94.2       7,015.8    18.3       shift
+   Register input       26     4,572.0    32.3       4,632.5    10.3       func
+   Register output      33     4,340.1    283.1      4,509.4    149.9      func
+   ``scan_in``          16     6,903.9    40.3       6,990.5    13.7       shift
+   ``scan_out``         16     6,893.4    94.3       7,015.8    18.3       shift
    ===================  =====  =========  =========  =========  =========  ======
 
 4 Clocks
@@ -268,11 +282,12 @@ message reset.
 ======
 
 Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``. Each chain stays on
-one clock tree, so no lockup latch is needed. The chains of run f17 are listed
+one clock tree, so no lockup latch is needed. The chains of run f18 are those
+of run f17, since the hold-margin ECO adds buffers only, and are listed
 in the table below (``flow/scan_stitch.tcl``, cut again by clock leaf by
 ``flow/scan_restitch.tcl``).
 
-.. table:: Scan chains of run f17
+.. table:: Scan chains of runs f17 and f18
 
    ======  ============  ========  ===========
    Chain   Port bit      Clock     Flip-flops
@@ -299,7 +314,7 @@ M7 strap (``signoff/power_sources.toml``), 199 points on each net: 13 on each
 of the 13 full-height straps and 10 on each of the three over the keep-out's
 column. The analysis figures are given in the table below.
 
-.. table:: Power and static drop of run f17
+.. table:: Power and static drop of run f18
 
    ======================================  ===========================  ====================
    Figure                                  Value                        Source
@@ -309,9 +324,9 @@ column. The analysis figures are given in the table below.
                                            them)
    Macro power, each fakeram_256x128       4.0 mW (8 macros)            sign-off
                                                                         configuration
-   Power at TT on the bench's workload     209.67 mW                    sign-off run s16
-   Static drop, VDD                        2.60% (18.2 mV)              sign-off run s16
-   Static drop, VSS                        2.61% (18.3 mV)              sign-off run s16
+   Power at TT on the bench's workload     209.73 mW                    sign-off run s19
+   Static drop, VDD                        2.60% (18.2 mV)              sign-off run s19
+   Static drop, VSS                        2.61% (18.3 mV)              sign-off run s19
    Static drop limit of the block          3% of 0.70 V (21 mV) a rail  sign-off
                                                                         configuration
    ======================================  ===========================  ====================
@@ -322,13 +337,13 @@ overstates the drop near them. The limit is measured from the feed points,
 which the analysis holds at the nominal supply, so the figures assume that
 the chip delivers 0.70 V to every point. The drops of the chip's grid and
 of the block add. With a chip budget of 3% a rail, the block takes 2.61% of
-it (run s16), and the chip's grid from its supply to the M7 straps is left
+it (run s19), and the chip's grid from its supply to the M7 straps is left
 0.39% (2.7 mV) a rail.
 
 8 Keep-out and abutment
 =======================
 
-The south-east corner (x 141.318 to 176.688 um, y 0 to 66.420 um in run f17)
+The south-east corner (x 141.318 to 176.688 um, y 0 to 66.420 um in run f18)
 is kept free of cells and signal wiring for the chip's process and voltage
 monitor and its sense wires, which the chip routes through it. It is a
 placement blockage and a routing blockage on M1 to M7. Only the supply straps
@@ -341,7 +356,7 @@ edge on M7 where they cross the straps' columns.
 The south edge has no pins, and the next slice abuts it. Because every slice
 needs its north edge for the message, register, clock and test pins, the
 slices abut in pairs, the second mirrored about the shared south edge. The
-rows and rails stop 2.16 um inside the die. Signal wiring of run f17 runs in
+rows and rails stop 2.16 um inside the die. Signal wiring of run f18 runs in
 that margin between x = 24.4 and 130.8 um, on M2 to M7, with wire centre
 lines down to 0.06 um from the edge (final DEF).
 
@@ -394,7 +409,7 @@ estimate, as listed in the table below.
                                    drop follows from the power
    ==============================  ==========================================================
 
-Note that the interface paths of run f17 contain no macro, so their slack
+Note that the interface paths of run f18 contain no macro, so their slack
 does not move with the SRAM view. The clock latency and insertion delay
 (section 4) rest on the standard-cell views of each corner only, since no
 clock path passes through a macro.

@@ -325,6 +325,39 @@ view and is an estimate.
      - 0 (router and sign-off)
      - 9,894
      - f17_release.rst
+   * - e5
+     - 3cecf44
+     - hold-margin ECO on f17's routed database, fill, GDS
+     - +14.3
+     - 0
+     - +9.1
+     - 0
+     - 0 (router and sign-off)
+     - 9,907
+     - e5_hold_margin.rst
+   * - f18
+     - 3cecf44
+     - release 1.1, clean checkout through sign-off, release and views
+     - +14.3
+     - 0
+     - +9.1
+     - 0
+     - 0 (router and sign-off)
+     - 9,907
+     - f18_release.rst
+
+Row f18 is the release run of release 1.1 (f18_release.rst): ``make
+signoff`` in a fresh clone of commit ``9791bec``, updated to ``575472b``
+during its ECO stage, then ``make release``, ``make views`` and ``make
+check-views``. Its databases up to the clock-net ECO are byte-identical to
+f17's, and the hold-margin ECO stage (``flow/eco_hold.tcl``) added e5's 176
+hold buffers. Sign-off run s19 ended SIGNOFF PASS, every own check passed,
+and the release run s20 ended SIGNOFF PASS with the release bars.
+
+Row e5 gives sign-off's figures of run s18 on the final database of probe
+e5 (e5_hold_margin.rst): the hold-margin ECO stage, then fill and GDS, on a
+copy of f17's database after the clock-net ECO. Hold at FF went from +3.7
+to +9.1 ps in both modes with setup unchanged.
 
 Row f17 is the release run of release 1.0 (f17_release.rst): ``make
 signoff`` in a fresh clone of commit ``034372f``, then ``make release``,

@@ -7,59 +7,63 @@ GCC2 HDLC channels of up to 512 ODUs, and delivers every flit 8 cycles later.
 It is built flat in ASAP7 with 19 SRAM macros and about 50,000 cells, by the
 Yosys and OpenROAD Tcl flow in `flow/`.
 
-<img src="runs/overview.png" width="300" alt="Final placement of ohp_slice in run f17 (release 1.0), cell density per 4 um bin from white (0) to dark red (100%): GCC and APS macros in the centre, eight context (CTX) macros and the BIP macro along the south edge, two message FIFO (MSG) macros in the north-west corner, hatched keep-out in the south-east corner, flit input pins on the west edge and flit output pins on the east edge (M4 blue, M6 orange), and register, message, clock and scan pins on the north edge">
+<img src="runs/overview.png" width="300" alt="Final placement of ohp_slice in run f18 (release 1.1), cell density per 4 um bin from white (0) to dark red (100%): GCC and APS macros in the centre, eight context (CTX) macros and the BIP macro along the south edge, two message FIFO (MSG) macros in the north-west corner, hatched keep-out in the south-east corner, flit input pins on the west edge and flit output pins on the east edge (M4 blue, M6 orange), and register, message, clock and scan pins on the north edge">
 
-This is **release 1.0**, built from commit `034372f`. Run f17, `make
-signoff` in a fresh clone of that commit, built the GDS and the hand-off
-views; its sign-off run s16 ended `SIGNOFF PASS` at the locked limits,
-every own check passed, and `make release` on the same database (run s17)
-ended `SIGNOFF PASS` with the release bars. `signoff/pending` is empty.
-The release note, with the views' sizes and SHA-256 sums and every open
-item, is `doc/release_1.0.rst`, and the run record `runs/f17_release.rst`.
+This is **release 1.1**, built from commit `575472b`. Run f18, `make
+signoff` in a fresh clone, built the GDS and the hand-off views; its
+sign-off run s19 ended `SIGNOFF PASS` at the locked limits, every own check
+passed, and `make release` on the same database (run s20) ended `SIGNOFF
+PASS` with the release bars. `signoff/pending` is empty. The release note,
+with the changes since release 1.0, the views' sizes and SHA-256 sums and
+every open item, is `doc/release_1.1.rst`, and the run record
+`runs/f18_release.rst`. Release 1.0 (commit `034372f`, run f17) is
+described in `doc/release_1.0.rst`.
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). Run f17 ran
-`make signoff`, `make release` and `make views` on commit `034372f`;
-sign-off run s16 is its sign-off and s17 its release run. Its stages gave
-run f16's results, its final DEF, netlist, abstract, models and SDC views
-are byte-identical to f16's, and its GDS holds the same layout. Later
-commits add the abutment check (`make check-abutment`, run on f17's GDS) and
-the records; they change no stage, constraint or view script. The RTL is
-frozen at commit `dfecb93`. Setup, hold, port timing, power and the block's
+Each figure names the run that made it (records in `runs/`). Run f18 ran
+`make signoff`, `make release`, `make views` and `make check-views` in a
+fresh clone of commit `9791bec`, updated to `575472b` during its ECO stage:
+every script that differs between the two was first read after the update,
+and the running make kept the rules of `9791bec`, which lack only one
+dependency of the views (`runs/f18_release.rst`); sign-off run s19
+is its sign-off and s20 its release run. Its databases up to the clock-net
+ECO are byte-identical to those of run f17 (release 1.0); the hold-margin
+ECO then added 176 hold buffers. Later commits add the records only. The
+RTL is frozen at commit `dfecb93`. Setup, hold, port timing, power and the block's
 Liberty models rest on the SRAMs' typical-only Liberty view, scaled to each
 corner (`doc/specification.rst`, section 3), and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 flit per cycle | 1.000 | s16 bench `workload` |
-| Latency | at most 12 cycles, the same for every flit | 8, spread 0 | s16 bench, all twelve runs |
-| Size | about 50,000 cells | 49,971 synthesized (+19 macros), 68,138 in the final database (macros, taps and fill left out) | f17 |
-| Starting utilization | 52% | 51.7% | f14 floorplan, the same outline in f17 |
-| Outline | 46,943 um2 at most, 1.5 times as tall as wide | 176.688 x 265.680 um (1.504), 46,942 um2 | s16 `goals` |
-| Flit pins | M4 and M6, west in, east out | 634 on M4, 404 on M6 each edge | f17 |
-| Setup, SS (estimate) | no negative slack | +14.3 ps (func); shift +4,354.4 ps; TT +256.9 ps | s16 |
-| Hold, FF (estimate) | no negative slack | +3.7 ps (func and shift); SS +17.3 ps (func), +14.4 ps (shift) | s16 |
-| SRAM checks (estimate) | scaled to the corner | 68.25 ps setup and hold at SS, 52.5 ps at FF; every macro endpoint within slack | s16 |
-| Insertion delay, skew (routed) | 350 ps, 80 ps | 329.4 ps; skew 75.5 ps at SS (253.8 to 329.4 ps), 62.4 ps at FF | f17, `scripts/check_clocks.tcl` |
-| Scheduled latency (routed) | within 15 ps at SS and FF | every group; FIFO write join 93.0 ps against 88 +/- 15 ps at SS | f17 |
-| Hold buffers | under 10% of cell area | 10,290, 7.58% (750.1 um2); delay pipe 3.67%, scan 1.06%, flit ports 0.97% | f17 final database |
-| SLVT share | at most 32% of cells | 8.68% | f17 final database |
-| Detailed routing | no violation | none (router and sign-off) | s16 |
-| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | s16 |
-| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 90.0% | s16 |
-| Scan shift | every chain | 16 chains pass on the final netlist | f17, `scripts/scan_shift_sim` |
-| Four-state reset | no unknown control output | passes on the synthesized netlist | f17, `scripts/xprop_sim` |
-| Equivalence, structure, crossings, LVS | pass | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | s16 |
-| Gate-level runs on the final netlist | pass | pass | s16 |
-| DRC | clean | no judged marker (41,583 markers in rules that stock blocks break too are not judged) | s16 |
-| Clock slew | 60 ps at TT | 42.0 ps | s16 |
-| Port skew | 50 ps | core_clk 44.2 ps at SS, 40.1 ps at TT, 37.4 ps at FF | s16 |
-| Slew | Liberty and SDC limits | no pin over | s16 |
-| Static IR drop (estimate) | 3% per rail | 2.61% | s16, feed points every 20 um on the M7 straps |
-| Power (estimate) | (reported) | 209.7 mW at TT on the bench's workload | s16 |
-| Release bars | nothing open, figures as recorded | pass, 18 recorded figures within tolerance | s17 |
-| Abutment | no spacing rule broken across the shared south edge | nearest shapes 0.074 um apart on M5 (limit 0.072 um), 0.096 um on M4 | f17 GDS, `scripts/check_abutment.py` |
+| Throughput | 1 flit per cycle | 1.000 | s19 bench `workload` |
+| Latency | at most 12 cycles, the same for every flit | 8, spread 0 | s19 bench, all twelve runs |
+| Size | about 50,000 cells | 49,971 synthesized (+19 macros), 68,314 in the final database (macros, taps and fill left out) | f18 |
+| Starting utilization | 52% | 51.7% | f14 floorplan, the same outline in f18 |
+| Outline | 46,943 um2 at most, 1.5 times as tall as wide | 176.688 x 265.680 um (1.504), 46,942 um2 | s19 `goals` |
+| Flit pins | M4 and M6, west in, east out | 634 on M4, 404 on M6 each edge | f18 |
+| Setup, SS (estimate) | no negative slack | +14.3 ps (func); shift +4,354.4 ps; TT +256.9 ps | s19 |
+| Hold, FF (estimate) | no negative slack | +9.1 ps (func and shift; +3.7 ps in release 1.0); SS +17.2 ps (func), +14.3 ps (shift) | s19 |
+| SRAM checks (estimate) | scaled to the corner | 68.25 ps setup and hold at SS, 52.5 ps at FF; every macro endpoint within slack | s19 |
+| Insertion delay, skew (routed) | 350 ps, 80 ps | 329.4 ps; skew 75.5 ps at SS (253.8 to 329.4 ps), 62.4 ps at FF | f18, `scripts/check_clocks.tcl` |
+| Scheduled latency (routed) | within 15 ps at SS and FF | every group; FIFO write join 93.0 ps against 88 +/- 15 ps at SS | f18 |
+| Hold buffers | under 10% of cell area | 10,466, 7.70% (763.0 um2); delay pipe 3.78%, scan 1.07%, flit ports 0.97% | f18 final database |
+| SLVT share | at most 32% of cells | 8.66% | f18 final database |
+| Detailed routing | no violation | none (router and sign-off) | s19 |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | s19 |
+| Mutants | 85% of 30, 70% of 20 in control | 90.0%, 90.0% | s19 |
+| Scan shift | every chain | 16 chains pass on the final netlist | f18, `scripts/scan_shift_sim` |
+| Four-state reset | no unknown control output | passes on the synthesized netlist | f18, `scripts/xprop_sim` |
+| Equivalence, structure, crossings, LVS | pass | pass (LVS traces metal to the cells' pins; the kit has no LVS deck) | s19 |
+| Gate-level runs on the final netlist | pass | pass | s19 |
+| DRC | clean | no judged marker (41,586 markers in rules that stock blocks break too are not judged) | s19 |
+| Clock slew | 60 ps at TT | 42.0 ps | s19 |
+| Port skew | 50 ps | core_clk 44.2 ps at SS, 40.1 ps at TT, 37.4 ps at FF | s19 |
+| Slew | Liberty and SDC limits | no pin over | s19 |
+| Static IR drop (estimate) | 3% per rail | 2.61% | s19, feed points every 20 um on the M7 straps |
+| Power (estimate) | (reported) | 209.7 mW at TT on the bench's workload | s19 |
+| Release bars | nothing open, figures as recorded | pass, 18 recorded figures within tolerance | s20 |
+| Abutment | no spacing rule broken across the shared south edge | nearest shapes 0.074 um apart on M5 (limit 0.072 um), 0.096 um on M4, as in f17 | f18 GDS, `scripts/check_abutment.py` |
 
 ## Layout of the repository
 
@@ -137,11 +141,29 @@ through sign-off, the release bars and the views, with its release note
 (`doc/release_1.0.rst`), the integration notes and the clock group table
 from its database, and the abutment check on its GDS.
 
+Closed by run f18: release 1.1 (`doc/release_1.1.rst`). Timed flat in the
+chip, a block's hold paths come out a few picoseconds worse than alone (4
+to 6 ps on ASAP7 blocks in the signoff tool's notes on closing), and
+release 1.0 held +3.7 ps at FF. The hold-margin ECO stage
+`flow/eco_hold.tcl`, after the clock-net ECO, repairs hold at FF to 10 ps
+in mode func in a session that loads the FF corner alone with the sign-off
+constraints and its own extraction, so that it times the block as sign-off
+does; it locks every other cell and routes only the nets that it changed.
+First run as probe e5 on f17's database (`runs/e5_hold_margin.rst`), it
+added 176 buffers (12.8 um2) on the 175 endpoints under 10 ps, and hold at
+FF went to +9.1 ps in both modes with setup unchanged. The SDC views are
+now written one a mode and corner with that corner's derates (release 1.0
+had one a mode with the SS derates), and the shift views hold the scan
+enable on the registers' SE pins while the model is written, so that the
+shift models have the gated flit output registers' arcs, which release
+1.0's lacked.
+
 Open: nothing in sign-off. The items outside sign-off's checks, each with
 its reason and what chip integration must do, are listed in the release
-note, section 3 (SRAM views typical only, models without derates, macro
+note, section 4 (SRAM views typical only, models without derates, macro
 layout and LVS, stock DRC markers, keep-out strap ends, abutment margin,
-static drop share, thin hold margin, memory test, mutant survivors).
+static drop share, hold margin against the chip's flat timing, memory
+test, mutant survivors).
 
 Every session that repairs timing in mode shift (the shift hold stage
 after the tree, the ECO's shift session and the swap session) holds the
@@ -162,7 +184,7 @@ core_clk joins now aim 6 ps early, and a join goes back to its best tap
 if the last move of the tap loop left it worse (run f14: every join within
 its window at SS and FF).
 
-The last stages, after the ECO's route of the whole level, change no wire
+The swap stages after the ECO's route of the whole level change no wire
 and move no cell. A cell's twin of another threshold voltage differs from
 it only in the implant layer, so:
 
@@ -179,17 +201,17 @@ it only in the implant layer, so:
   slower cells took hold from -1.9 to +3.0 ps; in run f14 setup needed no
   swap (+12.9 ps) and one slower cell took hold from +3.0 to +4.9 ps.
 
-The run path is one `make signoff` in a fresh clone. In run f17 it took
-7,800 s on 12 threads: 4 minutes of stages to the placed database, 32 more
-through the first detailed route, 26 for the ECO and its route of the whole
-level, 3 for the swaps, 19 for the clock-net ECO, then fill, the views,
-sign-off (20 minutes), the own checks and the bench; `make release` took
-24 minutes more (`runs/f17_release.rst`).
+The clock-net ECO and the hold-margin ECO after the swaps add cells and
+route only the nets that they touch.
 
-Left alone: margins stay thin. Hold at FF is +3.7 ps in both modes and
-setup at SS +14.3 ps (run s16); the clock-net ECO's buffer made the
-west-edge flit input registers earlier at FF, which took their worst hold
-path to the delay pipe from +7.3 to +3.7 ps. The mutant survivors and why no run can
+The run path is one `make signoff` in a fresh clone. In run f18 it took
+11,820 s on 12 threads (`runs/f18_release.rst`), against f17's
+7,800 s; the hold-margin ECO takes 23 minutes, and other jobs shared the
+machine during f18's first 40 minutes.
+
+Left alone: setup at SS stays at +14.3 ps (run s19, GCC framer), and hold
+at FF is +9.1 ps, which leaves 3 to 5 ps beyond the 4 to 6 ps that flat
+chip timing may take. The mutant survivors and why no run can
 show them are in `doc/verification.rst`, section 7. The Liberty models are
 written without the SDC's derates, because `write_timing_model` sets them
 aside, and without the ports' driving cells (`flow/ideal_drivers.tcl`:
