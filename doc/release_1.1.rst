@@ -12,8 +12,8 @@ f18 built it with ``make signoff FLOW_THREADS=12`` in a fresh clone of
 commit ``9791bec`` with an empty build folder, updated to ``575472b``
 during its ECO stage (every script that differs between the two was first
 read after the update, and the running make kept the rules of ``9791bec``,
-which lack only one dependency of the views), followed by ``make release``, ``make
-views`` and ``make check-views`` on the database that it built. Its
+which lack only one dependency of the views), followed by ``make
+release``, ``make views`` and ``make check-views`` on the database that it built. Its
 sign-off run s19 ended ``SIGNOFF PASS`` at the locked limits, every own
 check passed, and the release run s20 ended ``SIGNOFF PASS`` with the
 release bars. The run is recorded in ``runs/f18_release.rst``. The RTL is
@@ -49,8 +49,9 @@ the signoff tool's notes on closing), so release 1.1 keeps a margin:
   registers are gated, and its shift SDC views read back with the netlist
   gave +5.2 ps of hold at SS where sign-off read +14.4 ps.
 
-Every other stage, constraint and script of the flow is that of release
-1.0, and the databases up to the clock-net ECO are byte-identical to run
+Every other stage and constraint is that of release 1.0; of the scripts
+around them, ``scripts/check_views.tcl`` reads the SDC view of its corner
+and ``make view-manifest`` takes the release's number. The databases up to the clock-net ECO are byte-identical to run
 f17's (compared byte for byte). The final database, DEF and netlist are
 byte-identical to those of probe e5 (``runs/e5_hold_margin.rst``).
 
