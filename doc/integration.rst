@@ -218,6 +218,18 @@ from the per-endpoint slack table of sign-off run s19. The register inputs are 2
    ``scan_out``         16     6,893.4    94.3       7,015.8    18.3       shift
    ===================  =====  =========  =========  =========  =========  ======
 
+3.3 Hold margin
+---------------
+
+Inside the block, the worst hold slack at FF is +9.1 ps in both modes
+(sign-off run s19, on delay pipe paths, the worst from a flit input
+register). The hold-margin ECO stage (``flow/eco_hold.tcl``) repairs hold
+at FF to 10 ps, because a block's
+hold paths come out a few picoseconds worse when the chip is timed flat
+(4 to 6 ps on ASAP7 blocks in the signoff tool's notes on closing). The
+margin does not cover a chip derate beyond sign-off's 5% variation
+derate.
+
 4 Clocks
 ========
 
