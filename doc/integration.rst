@@ -230,6 +230,35 @@ hold paths come out a few picoseconds worse when the chip is timed flat
 margin does not cover a chip derate beyond sign-off's 5% variation
 derate.
 
+The table below gives the block's worst slack when the on-chip variation
+derate of every cell and net is widened from sign-off's 5% (early factor
+0.95, late 1.05), with the SRAM derates and check scaling of the
+constraints left as they are. ``make derate-margin``
+(``scripts/derate_margin.tcl``) times the final database of run f19 with
+the SPEF view of the corner and the sign-off constraints, one corner a
+session, in mode shift with the scan enable on the scan flip-flops' SE
+pins. Its 5% rows equal sign-off's figures of runs s19 and s21. Failing
+endpoints are given in brackets where there are any.
+
+.. table:: Worst slack (ps) against the variation derate, run f19
+
+   =====  ====================  ===================  =====================  ===================
+   OCV    Setup, func, SS       Hold, func, FF       Hold, shift, FF        Hold, func, SS
+   =====  ====================  ===================  =====================  ===================
+   5%     +14.3                 +9.1                 +9.1                   +17.2
+   6%     +2.9                  +4.4                 +4.4                   +11.3
+   7%     -8.5 (12)             -0.4 (1)             -0.4 (1)               +5.4
+   8%     -20.5 (56)            -5.1 (172)           -5.1 (186)             -0.5 (5)
+   10%    -44.8 (115)           -14.6 (1,667)        -14.6 (1,987)          -12.3 (743)
+   =====  ====================  ===================  =====================  ===================
+
+The block meets a chip derate of 6% at both corners, with 2.9 ps of setup
+at SS and 4.4 ps of hold at FF left, and misses both at 7%. Setup at FF
+(+343.8 ps at 6%) and in mode shift (+4,349.8 ps at SS) do not bind; hold
+in mode shift at SS is +8.5 ps at 6%. At 6% the hold margin at FF is about
+the 4 to 6 ps that flat timing takes, so a chip that times with more than
+5% must time the slice's hold paths flat and repair them there.
+
 4 Clocks
 ========
 

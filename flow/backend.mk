@@ -7,7 +7,7 @@
 
 .PHONY: cts route eco final views backend-checks check-clocks check-cells check-sims \
         power-sources layout-picture clock-table worst-paths overview-picture view-manifest \
-        check-abutment
+        check-abutment derate-margin
 
 # ============================================================================
 # Stages
@@ -165,6 +165,16 @@ SIGNOFF_TIMING ?= build/signoff/ohp_slice/timing
 worst-paths:
 	@test -d $(SIGNOFF_TIMING) || { echo "no $(SIGNOFF_TIMING): run make signoff" >&2; exit 1; }
 	$(PYTHON) scripts/worst_paths.py --excerpt $(SIGNOFF_TIMING)
+
+# Worst setup and hold slack of the final database against the on-chip
+# variation derate, from sign-off's 5% up, in each mode at SS and FF, one
+# corner a session; the SPEF views must exist (make views)
+derate-margin:
+	@test -f $(B)/final/ohp_slice.odb || { echo "no $(B)/final/ohp_slice.odb: run make final" >&2; exit 1; }
+	@mkdir -p $(B)/logs
+	$(foreach mode,func shift,$(foreach corner,slow fast, \
+	  DERATE_MODE=$(mode) DERATE_CORNER=$(corner) $(OPENROAD) scripts/derate_margin.tcl 2>&1 | \
+	    tee $(B)/logs/derate_margin_$(mode)_$(corner).log | { grep -E '^(mode|func|shift|\[ERROR|Error)' || true; };))
 
 # Picture of the final placement: macros, keep-out, pins and cell density
 overview-picture:
