@@ -345,6 +345,24 @@ view and is an estimate.
      - 0 (router and sign-off)
      - 9,907
      - f18_release.rst
+   * - f19
+     - 3cecf44
+     - release 1.1 rebuilt on a new machine, clean checkout through sign-off and release
+     - +14.3
+     - 0
+     - +9.1
+     - 0
+     - 0 (router and sign-off)
+     - 9,907
+     - f19_rebuild.rst
+
+Row f19 (f19_rebuild.rst) is ``make signoff`` in a fresh clone of commit
+``ae44c26``, release 1.1's flow with records only since, on a machine
+without any earlier build folder, then ``make release``. The hold-margin
+ECO printed f18's lines; the netlist, LEF abstract and timing models are
+byte-identical to release 1.1's; sign-off run s21 ended SIGNOFF PASS with
+s19's figures, and every own check passed. ``make derate-margin`` on its
+final database gives the table of ``doc/integration.rst``, section 3.3.
 
 Row f18 is the release run of release 1.1 (f18_release.rst): ``make
 signoff`` in a fresh clone of commit ``9791bec``, updated to ``575472b``

@@ -19,6 +19,16 @@ every open item, is `doc/release_1.1.rst`, and the run record
 `runs/f18_release.rst`. Release 1.0 (commit `034372f`, run f17) is
 described in `doc/release_1.0.rst`.
 
+Run f19 rebuilt release 1.1 with `make signoff` from a fresh clone of
+commit `ae44c26` (release 1.1's flow, records only since) on a machine
+without any earlier build folder: its netlist, LEF abstract and five timing
+models are byte-identical to release 1.1's, its sign-off run s21 ended
+`SIGNOFF PASS` with every figure below unchanged, and every own check
+passed (`runs/f19_rebuild.rst`). `make derate-margin` then timed f19's
+final database with variation derates from sign-off's 5% up: the block
+meets 6% (setup +2.9 ps at SS, hold +4.4 ps at FF) and misses 7%
+(`doc/integration.rst`, section 3.3).
+
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`). Run f18 ran
@@ -74,7 +84,7 @@ corner (`doc/specification.rst`, section 3), and are estimates.
 | `tb/` | self-checking testbench and reference model |
 | `constraints/` | SDC of modes `func` and `shift`, by clock and interface |
 | `flow/` | one Yosys or OpenROAD script per stage, driven by the Makefile |
-| `scripts/` | own checks: floorplan, clocks, hold buffers by path class, Vt mix, scan shift, four-state reset, read-back of the hand-off views, abutment; records: clock group table, worst paths by class, view manifest |
+| `scripts/` | own checks: floorplan, clocks, hold buffers by path class, Vt mix, scan shift, four-state reset, read-back of the hand-off views, abutment; records: clock group table, worst paths by class, view manifest, slack against the variation derate |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review, verification, integration notes |
 | `runs/` | runs table, run records and pictures |
@@ -105,6 +115,7 @@ the database that it built:
 | `make worst-paths` | the five worst setup paths at SS and hold paths at FF of each mode, by class, from sign-off's reports |
 | `make overview-picture` | the picture above, from the final DEF |
 | `make check-abutment` | the GDS and its mirror image abutted on the south edge, every metal and via layer held to its largest spacing in the kit's technology LEF (also part of `make signoff`'s own checks) |
+| `make derate-margin` | worst setup and hold slack of the final database and its failing endpoints for variation derates from 5% to 15%, each mode at SS and FF (`build/flow/reports/derate_margin_*.txt`) |
 | `make view-manifest RELEASE=n RUN=name COMMIT=hash` | the views with their sizes and SHA-256 sums, `doc/release_n_views.rst`, for the release note |
 
 ## State
@@ -163,7 +174,9 @@ its reason and what chip integration must do, are listed in the release
 note, section 4 (SRAM views typical only, models without derates, macro
 layout and LVS, stock DRC markers, keep-out strap ends, abutment margin,
 static drop share, hold margin against the chip's flat timing, memory
-test, mutant survivors).
+test, mutant survivors). On the hold margin, `make derate-margin` gives the
+widest chip derate that the block meets: 6%, with 4.4 ps of hold at FF
+left, which the 4 to 6 ps of flat timing may take (run f19).
 
 Every session that repairs timing in mode shift (the shift hold stage
 after the tree, the ECO's shift session and the swap session) holds the
