@@ -113,9 +113,9 @@ setup and hold checks. Sign-off's slack check at SS, TT and FF
 passed in both modes on the final databases of f6 (run s3), f9 (run s6),
 f10 (run s7), f12 (run s8), f13 (run s9), f14 (runs s10 and s11), f15
 (run s13, with the scaled checks), f16 (runs s14 and s15), f17 (runs s16
-and s17), probe e5 (run s18), f18 (runs s19 and s20) and f19 (run s21),
+and s17), probe e5 (run s18), f18 (runs s19 and s20) and f19 (runs s21 and s22),
 and its sdc check passes on those of f6, f7, f9, f10, f12, f13, f14, f15,
 f16, f17, e5, f18 and f19. The gate-level
 runs of R3 from random and all-ones starts are sign-off's gatesim check,
 which passes on the synthesized and placed netlists (run g1) and on the
-final netlists of runs s1 to s21.
+final netlists of runs s1 to s22.

@@ -90,9 +90,15 @@ of branches, mutants 90% and 90%. The ``--record`` run left
 ``runs/signoff.csv`` unchanged. Setup, hold, power and the drop rest on
 the SRAMs' typical-only view and are estimates.
 
-``make release`` (run s22) started once sign-off had ended, beside the own
-checks, and had passed each group up to routing (1,594 s) when this record
-was written; its end is not recorded here.
+``make release`` (run s22, 2,396 s), started once sign-off had ended and
+run beside the own checks, repeated every check with the release bars:
+
+.. code-block:: text
+
+   PASS  sdc          22 of 22 items passed, 2383 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ohp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 5. Own checks
 -------------
@@ -131,5 +137,5 @@ path.
 
 Release 1.1 rebuilds from its committed files on a new machine: the same
 netlist, abstract and timing models, the same sign-off figures, and
-``SIGNOFF PASS``. The records of release 1.1 stand as written; this run
+``SIGNOFF PASS`` in sign-off and with the release bars. The records of release 1.1 stand as written; this run
 adds the derate table of ``doc/integration.rst``, section 3.3.

@@ -361,7 +361,8 @@ Row f19 (f19_rebuild.rst) is ``make signoff`` in a fresh clone of commit
 without any earlier build folder, then ``make release``. The hold-margin
 ECO printed f18's lines; the netlist, LEF abstract and timing models are
 byte-identical to release 1.1's; sign-off run s21 ended SIGNOFF PASS with
-s19's figures, and every own check passed. ``make derate-margin`` on its
+s19's figures, every own check passed, and the release run s22 ended
+SIGNOFF PASS with the release bars. ``make derate-margin`` on its
 final database gives the table of ``doc/integration.rst``, section 3.3.
 
 Row f18 is the release run of release 1.1 (f18_release.rst): ``make

@@ -23,8 +23,9 @@ Run f19 rebuilt release 1.1 with `make signoff` from a fresh clone of
 commit `ae44c26` (release 1.1's flow, records only since) on a machine
 without any earlier build folder: its netlist, LEF abstract and five timing
 models are byte-identical to release 1.1's, its sign-off run s21 ended
-`SIGNOFF PASS` with every figure below unchanged, and every own check
-passed (`runs/f19_rebuild.rst`). `make derate-margin` then timed f19's
+`SIGNOFF PASS` with every figure below unchanged, every own check
+passed, and `make release` (run s22) ended `SIGNOFF PASS` with the release
+bars (`runs/f19_rebuild.rst`). `make derate-margin` then timed f19's
 final database with variation derates from sign-off's 5% up: the block
 meets 6% (setup +2.9 ps at SS, hold +4.4 ps at FF) and misses 7%
 (`doc/integration.rst`, section 3.3).
