@@ -47,7 +47,7 @@ $(B)/eco_hold.spef: $(B)/eco_clock_nets.odb flow/extract.tcl $(FLOW_TCL)
 	$(call extract,eco_clock_nets.odb,eco_hold.spef,extract_hold)
 
 $(eval $(call stage,eco_hold,eco_hold.odb,$(B)/eco_hold.spef,$(B)/eco_clock_nets.odb $(SDC)))
-$(eval $(call stage,finish,final/ohp_slice.odb,$(B)/eco_hold.odb))
+$(eval $(call stage,finish,final/ohp_slice.odb,$(B)/eco_hold.odb,flow/gds_dates.py))
 
 cts: $(B)/post_cts.odb
 route: $(B)/routed.odb

@@ -48,6 +48,11 @@ exec klayout -zz -rd tech_file=$technology_file -rd layer_map= -rd in_def=$final
     -rd design_name=ohp_slice -rd in_files=[join $cell_gds " "] -rd seal_file= \
     -rd out_file=$final_dir/ohp_slice.gds -r $::env(FLOW_HOME)/util/def2stream.py \
     >@ stdout 2>@ stderr
+
+# The stream writer stamps the library and each cell with the time of
+# writing; with the dates cleared, the same database gives the same GDS
+# bytes in every run (flow/gds_dates.py).
+exec python3 flow/gds_dates.py $final_dir/ohp_slice.gds >@ stdout 2>@ stderr
 puts "wrote $final_dir/ohp_slice.gds"
 
 stage_end final/ohp_slice.odb

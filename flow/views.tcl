@@ -38,6 +38,72 @@ if {$mode eq "shift"} {
 }
 
 # ============================================================================
+# Views that repeat byte for byte
+# ============================================================================
+
+# write_spef stamps the SPEF header with the time of writing (*DATE). The
+# date is cleared, so that a rebuild from the same database gives the same
+# bytes; only the header's first *DATE line is touched.
+proc clear_spef_date {spef_file} {
+    set source [open $spef_file r]
+    set scratch [open $spef_file.date w]
+    fconfigure $source -translation binary
+    fconfigure $scratch -translation binary
+    set cleared 0
+    for {set line_number 0} {$line_number < 20 && [gets $source line] >= 0} {incr line_number} {
+        if {!$cleared && [regexp {^\*DATE } $line]} {
+            set line {*DATE ""}
+            set cleared 1
+        }
+        puts $scratch $line
+    }
+    if {!$cleared} {
+        close $source
+        close $scratch
+        file delete $spef_file.date
+        error "no *DATE line in the header of $spef_file"
+    }
+    fcopy $source $scratch
+    close $source
+    close $scratch
+    file rename -force $spef_file.date $spef_file
+}
+
+# write_sdc gives the per-library-cell derates (the SRAM masters' lines of
+# constraints/derates.sdc) in an order that changes from one session to the
+# next. The run of those lines is sorted by library cell, each cell's lines
+# in the order written (lsort is stable), so that the view repeats byte for
+# byte; the derates themselves are unchanged.
+proc sort_lib_cell_derates {sdc_file} {
+    set channel [open $sdc_file r]
+    set lines [split [read $channel] \n]
+    close $channel
+    set pattern {^set_timing_derate .*\[get_lib_cells \{(\S+)\}\]$}
+    set first -1
+    set last -1
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+        if {[regexp $pattern [lindex $lines $index]]} {
+            if {$first < 0} { set first $index }
+            if {$last >= 0 && $last != $index - 1} {
+                error "the library cell derates of $sdc_file are not one run of lines"
+            }
+            set last $index
+        }
+    }
+    if {$first < 0} { error "no library cell derate in $sdc_file" }
+    set keyed [lmap line [lrange $lines $first $last] {
+        regexp $pattern $line -> lib_cell
+        list $lib_cell $line
+    }]
+    set sorted [lmap pair [lsort -index 0 $keyed] { lindex $pair 1 }]
+    set lines [lreplace $lines $first $last {*}$sorted]
+    set channel [open $sdc_file w]
+    puts -nonewline $channel [join $lines \n]
+    close $channel
+    puts "views: [llength $sorted] library cell derate lines of [file tail $sdc_file] in library cell order"
+}
+
+# ============================================================================
 # Parasitics
 # ============================================================================
 
@@ -47,6 +113,7 @@ if {$mode eq "func"} {
     read_constraints_ideal constraints/$mode.sdc
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef_file
+    clear_spef_date $spef_file
 }
 read_spef $spef_file
 
@@ -81,6 +148,7 @@ if {$mode eq "shift"} {
     flow_set_case_analysis 1 [get_ports scan_en]
 }
 write_sdc -no_timestamp $view_dir/ohp_slice_${mode}_$suffix.sdc
+sort_lib_cell_derates $view_dir/ohp_slice_${mode}_$suffix.sdc
 
 # ============================================================================
 # Corner-free views
