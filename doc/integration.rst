@@ -76,7 +76,10 @@ aside for the models, and the SDC views keep the drivers. Up to commit
 clock ports' among them (8 ps more clock to output at SS), because
 ``set_drive 0`` does not take a driving cell away in OpenSTA.
 The kit has one set of extraction rules, so the three SPEF files hold the same
-values. Each SDC view is written in the session of its corner and carries
+values. Since commit ``4de3f6c`` the GDS and the views repeat byte for byte
+on the same database: the GDS stream's library and cell dates and the SPEF
+header's ``*DATE`` are cleared, and the SDC views' SRAM derate lines come in
+library cell order (run f20, ``runs/f20_views.rst``). Each SDC view is written in the session of its corner and carries
 that corner's derates from ``constraints/derates.sdc``: the 5% variation
 derate on cells and nets, and the SRAMs' delay and check derates of the
 corner (``doc/specification.rst``, section 3). Up to

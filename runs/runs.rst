@@ -355,6 +355,25 @@ view and is an estimate.
      - 0 (router and sign-off)
      - 9,907
      - f19_rebuild.rst
+   * - f20
+     - 3cecf44
+     - finish stage and views again on a copy of f19's database, sign-off and release
+     - +14.3
+     - 0
+     - +9.1
+     - 0
+     - 0 (router and sign-off)
+     - 9,907
+     - f20_views.rst
+
+Row f20 (f20_views.rst) runs the finish stage and the views of commit
+``4de3f6c``, which clears the GDS and SPEF dates and sorts the SDC views'
+SRAM derate lines, on a copy of f19's database, then sign-off and
+``make release``. The final database, DEF and netlist are byte-identical to
+f19's and every view equals f19's but for those dates and that order;
+sign-off run s23 ended SIGNOFF PASS with s21's figures, every own check and
+``make check-views`` passed, and the release run s24 ended SIGNOFF PASS
+with the release bars.
 
 Row f19 (f19_rebuild.rst) is ``make signoff`` in a fresh clone of commit
 ``ae44c26``, release 1.1's flow with records only since, on a machine

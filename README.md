@@ -30,6 +30,20 @@ final database with variation derates from sign-off's 5% up: the block
 meets 6% (setup +2.9 ps at SS, hold +4.4 ps at FF) and misses 7%
 (`doc/integration.rst`, section 3.3).
 
+Since commit `4de3f6c` the flow writes the GDS, SPEF and SDC views so that
+they repeat byte for byte on the same database: the GDS stream's library
+and cell dates and the SPEF header's date are cleared, and the SDC views'
+SRAM derate lines come in library cell order. Run f20 made the finish
+stage and the views again on a copy of f19's database: the final database,
+DEF and netlist are byte-identical to f19's, every view equals f19's but
+for those dates and that order, sign-off run s23 ended `SIGNOFF PASS` with
+every figure below unchanged, `make release` (run s24) ended `SIGNOFF PASS`
+with the release bars, every own check and `make check-views` passed, and
+the finish stage and the views made a second time gave the same SHA-256
+sum for the GDS and every view (`runs/f20_views.rst`). The GDS, the three SPEF files and
+the shift SDC view at SS therefore have other SHA-256 sums than those of
+release 1.1's note; the other views keep them.
+
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`). Run f18 ran
@@ -40,7 +54,8 @@ and the running make kept the rules of `9791bec`, which lack only one
 dependency of the views (`runs/f18_release.rst`); sign-off run s19
 is its sign-off and s20 its release run. Its databases up to the clock-net
 ECO are byte-identical to those of run f17 (release 1.0); the hold-margin
-ECO then added 176 hold buffers. Later commits add the records only. The
+ECO then added 176 hold buffers. Later commits add records, `make
+derate-margin` and the dates and order of the views (run f20). The
 RTL is frozen at commit `dfecb93`. Setup, hold, port timing, power and the block's
 Liberty models rest on the SRAMs' typical-only Liberty view, scaled to each
 corner (`doc/specification.rst`, section 3), and are estimates.
