@@ -19,8 +19,10 @@ bit and is transmitted first.
 1 Ports
 =======
 
-The ports are listed in the table below. Every output is driven by a register,
-and every input is sampled by a register with no logic ahead of it.
+The ports are listed in the table below. Every output is driven by a register;
+``msg_in_ready`` and ``cfg_ack`` are also forced low by the reset of their
+domain from its assertion (section 2). Every input is sampled by a register
+with no logic ahead of it.
 
 .. table:: Top-level ports
 
