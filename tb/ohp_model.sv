@@ -1002,6 +1002,14 @@ package ohp_model_pkg;
     int            probe_channel;
     int            probe_hits;
 
+    // Channels watched for an abort counted at the first step of a group of
+    // four steps (steps 4, 8 and 12 of a row-4 flit) whose group before
+    // sent an inserted zero. The framer works four steps per pipeline stage,
+    // and a stage that inserts a zero sends only three of its own steps, so
+    // this abort is the step that it hands on to the next stage.
+    int            abort_probe_channels [$];
+    int            abort_probe_hits;
+
     function new(int num_odu, real period);
       this.num_odu = num_odu;
       this.period  = period;
@@ -1011,6 +1019,7 @@ package ohp_model_pkg;
       max_report   = 20;
       probe_channel = -1;
       probe_hits    = 0;
+      abort_probe_hits = 0;
       m = new(num_odu);
       for (int c = 0; c < 2*MAX_ODU; c++)
         rx[c] = new($sformatf("ODU %0d GCC%0d", c / 2, c % 2 + 1));
@@ -1756,6 +1765,33 @@ package ohp_model_pkg;
       aps_c[s] = dedupe_aps(na);
     endfunction
 
+    // Aborts at step 4, 8 or 12 of the next 16 steps of x whose group of
+    // four steps before sent an inserted zero (step 1 of the framer)
+    function int aborts_after_zero_group(gcc_channel x);
+      gcc_channel y;
+      bit zero_in_group;
+      bit zero_in_last_group;
+      int unsigned aborts_at_step;
+      int hits;
+      y = x.copy();
+      hits = 0;
+      zero_in_group = 1'b0;
+      zero_in_last_group = 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        if (i % 4 == 0) begin
+          zero_in_last_group = zero_in_group;
+          zero_in_group = 1'b0;
+        end
+        aborts_at_step = y.aborts;
+        if ((y.state == ST_DATA || y.state == ST_NEXT || y.state == ST_FCS) && y.ones == 3'd5)
+          zero_in_group = 1'b1;
+        void'(y.step());
+        if (i % 4 == 0 && zero_in_last_group && y.aborts != aborts_at_step)
+          hits++;
+      end
+      return hits;
+    endfunction
+
     // Largest rise of the framer counters at one row-4 flit
     function void note_framer_counts(int c, gcc_channel nq [$]);
       int rise_from [2];
@@ -1806,6 +1842,9 @@ package ohp_model_pkg;
             if (c == probe_channel && x.state == ST_DATA && x.head() == 1 && x.index == 3'd0 &&
                 x.bitpos == 3'd1 && x.slot_bytes[1][46] == 1'b0)
               probe_hits++;
+            foreach (abort_probe_channels[k])
+              if (c == abort_probe_channels[k])
+                abort_probe_hits += aborts_after_zero_group(x);
           end
           if (x.pend < size && gcc_list[c][x.pend].t_acc < ts + window)
             void'(x.apply(gcc_list[c][x.pend].m));

@@ -1114,6 +1114,70 @@ module ohp_tb;
              case_checks - first, case_failures - first_failed);
   endtask
 
+  // A message offered through a whole message reset that was asserted just
+  // after an edge with msg_in_ready high is taken once, at an edge after
+  // the release with msg_in_ready high. The first try offers a type-0
+  // message, which must move MSG_TYPE0 by one; the second offers a whole
+  // GCC frame in one message to the idle channel gcc_odu GCC1, which must be
+  // sent once. The port is idle and every earlier message applied before
+  // each try, so the counter moves by this message alone.
+  task automatic msg_reset_held_case(int gcc_odu);
+    bit [31:0] count_first;
+    bit [31:0] count_last;
+    bit [63:0] m;
+    longint    id;
+    real       release_time;
+    int        good;
+    int        first;
+    int        first_failed;
+    first        = case_checks;
+    first_failed = case_failures;
+    for (int i = 0; i < 2; i++) begin
+      wait_msgs_idle();
+      #(sb.gcc_bound + 500.0);
+      reg_read(ADDR_COUNTER + 16'(CNT_MSG_TYPE0), count_first);
+      good = rx_good(gcc_odu, 0);
+      m = (i == 0) ? 64'h0000_0000_0BAD_0001 : gcc_single(gcc_odu, 0, 5);
+      rs4_block = 1'b1;
+      #(40);
+      @(negedge msg_clk);
+      verify(msg_in_ready === 1'b1 && !msg_present && mq.size() == 0,
+             $sformatf("message port idle with msg_in_ready high before held message %0d", i));
+      fork
+        msg_reset(30.0);
+        begin
+          // after the assertion, 0.2 ns past the next rising edge
+          #(msg_half + 1.0);
+          id = post_msg(m);
+        end
+      join
+      release_time = $realtime;
+      #(100);
+      rs4_block = 1'b0;
+      for (int w = 0; w < 200 && !msg_finished.exists(id); w++)
+        @(negedge msg_clk);
+      verify(msg_finished.exists(id) && msg_accept_time[id] > release_time,
+             $sformatf("message %0d held over the message reset was not taken after the release", i));
+      #(sb.gcc_bound + 500.0);
+      reg_read(ADDR_COUNTER + 16'(CNT_MSG_TYPE0), count_last);
+      if (i == 0)
+        verify(count_last - count_first == 32'd1,
+               $sformatf("MSG_TYPE0 rose by %0d for one type-0 message held over a message reset",
+                         count_last - count_first));
+      else begin
+        verify(count_last == count_first,
+               $sformatf("MSG_TYPE0 rose by %0d for a GCC message held over a message reset",
+                         count_last - count_first));
+        #(20000);
+        verify(rx_good(gcc_odu, 0) - good == 1,
+               $sformatf("ODU %0d GCC1 delivered %0d frames for one frame held over a message reset",
+                         gcc_odu, rx_good(gcc_odu, 0) - good));
+      end
+    end
+    $display("STATS message held over a message reset: 2 tries, %0d checks, %0d failed",
+             case_checks - first, case_failures - first_failed);
+  endtask
+
   // Register reset while the host holds cfg_req high over an acknowledged
   // read of ID
   task automatic cfg_reset_ack_case();
@@ -1489,6 +1553,7 @@ module ohp_tb;
 
     msg_reset_edge_case(odus);
     #(2000);
+    msg_reset_held_case(90);
     settle();
   endtask
 
@@ -1754,6 +1819,46 @@ module ohp_tb;
     if (rx_good(100, 0) != 10 || rx_good(100, 1) != 6 || rx_good(last, 1) != 4)
       error($sformatf("short frames delivered: %0d %0d %0d, expected 10 6 4",
                       rx_good(100, 0), rx_good(100, 1), rx_good(last, 1)));
+
+    // Aborts handed from one framer stage to the next. The framer works four
+    // steps per pipeline stage, and a stage that inserts a zero sends three
+    // of its own steps and hands the fourth to the next stage. ODU 7 joins
+    // the traffic with both channels idle since the clear sweep, so their
+    // flags end at steps 7 and 15 of every row-4 flit. A frame-start slot of
+    // the bytes FF 7F F8 without a frame end sends its data from step 8 of a
+    // row-4 flit; after three inserted zeros its last bit goes out at step 34
+    // (step 2 of a stage) with five ones before it, so the stage sends a
+    // fourth zero and hands the NEXT step on. GCC1 then finds its queue
+    // empty (an underrun), and GCC2 finds a frame-start slot, whose frame is
+    // sent after the abort. Each abort is counted once in GCC_ABORT.
+    begin
+      bit [31:0] count_first;
+      bit [31:0] count_last;
+      bytes_t    b;
+      rs4_block = 1'b1;
+      #(100);
+      reg_read(ADDR_COUNTER + 16'(CNT_GCC_ABORT), count_first);
+      sb.abort_probe_channels = '{2*7, 2*7 + 1};
+      odus.push_back(7);
+      set_active(odus);
+      b = random_bytes(4);
+      sb.host_frame(2*7 + 1, b);
+      void'(post_msg(gcc_message(1'b1, 7, 0, 1'b0, 3, 48'hFF7F_F800_0000)));
+      void'(post_msg(gcc_message(1'b1, 7, 1, 1'b0, 3, 48'hFF7F_F800_0000)));
+      send_msg(gcc_message(1'b1, 7, 1, 1'b1, 4, {b[0], b[1], b[2], b[3], 16'd0}));
+      #(sb.gcc_bound + 500.0);
+      rs4_block = 1'b0;
+      #(20000);
+      reg_read(ADDR_COUNTER + 16'(CNT_GCC_ABORT), count_last);
+      if (count_last - count_first != 32'd2)
+        error($sformatf("GCC_ABORT rose by %0d for two aborts after a stage with an inserted zero",
+                        count_last - count_first));
+      if (rx_good(7, 1) != 1)
+        error($sformatf("ODU 7 GCC2 delivered %0d frames after the abort, expected 1", rx_good(7, 1)));
+      if (sb.abort_probe_hits != 2)
+        error($sformatf("bench: %0d of 2 aborts of ODU 7 came at the first step of a stage after an inserted zero",
+                        sb.abort_probe_hits));
+    end
     settle();
   endtask
 
