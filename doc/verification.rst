@@ -156,36 +156,42 @@ giving the core_clk period. The message clock runs at 2.0 ns and the register
 clock at 10 ns, each changed by up to 0.2% according to the seed so that the
 three clock phases sweep past each other. The table below lists the runs, the
 review findings (R) and plan cases that each covers, and the wall time of each
-run on RTL (Verilator, one thread, on a shared machine).
+run on RTL (Verilator, one thread) in sign-off run s26.
 
 .. table:: Runs
 
    ======================  ===========================================================  ===============  ======
    Run                     Stimulus and checks                                          Covers           Time
    ======================  ===========================================================  ===============  ======
-   ``workload``            one flit per cycle over every ODU for three frames each,     R3, R5, R10      2.4 s
+   ``workload``            one flit per cycle over every ODU for three frames each,     R3, R5, R10      1.4 s
                            round robin with runs of back-to-back flits of one ODU
                            (ODUs 4 and 5 share a BIP row), one level of every ODU
                            enabled with random STAT and BEI, APS writes and GCC frames
                            during traffic; throughput and activity for power
-   ``core_reset``          core reset in mid-traffic just after a message edge with     R3, R6, R7,      1.7 s
+   ``core_reset``          core reset in mid-traffic just after a message edge with     R3, R6, R7,      0.9 s
                            the message port busy; a register read raised inside the     case 5
                            reset; malformed flits in the sweep; a second reset with a
                            LEVEL write and a GCC frame in the first cycle after the
                            release, read back and received; ODUs whose row 4 comes
                            before row 1 after the reset pass their APS/PCC bytes;
                            then the ``core_reset_access`` case
-   ``msg_reset``           message reset that discards the queued third part of a       R7, case 2,      0.8 s
+   ``msg_reset``           message reset that discards the queued third part of a       R7, case 2,      0.9 s
                            four-part frame; the fourth part sent after it is dropped    case 6
                            and the frame aborts; a message offered through the reset
                            is taken after it; discard flags read back; a frame start
                            then clears the flag; a second reset with the port busy;
-                           then the ``msg_reset_edge`` case
-   ``cfg_reset``           register reset with a write in flight, a read in flight      reset rules      0.4 s
+                           then the ``msg_reset_edge`` case; then a type-0 message
+                           and a whole GCC frame in one message, each offered
+                           through a message reset asserted 0.2 ns after an edge
+                           with ``msg_in_ready`` high, with the port idle before:
+                           each must be taken after the release, ``MSG_TYPE0``
+                           must rise by one for the first and not for the second,
+                           and the frame must be received once
+   ``cfg_reset``           register reset with a write in flight, a read in flight      reset rules      0.2 s
                            and the port idle, each followed by an access raised in
                            the first cycle after the release; then the
                            ``cfg_reset_ack`` case
-   ``gcc``                 all-ones frames over many ODU frames on GCC1 and GCC2 of     R1, R2, R4,      1.1 s
+   ``gcc``                 all-ones frames over many ODU frames on GCC1 and GCC2 of     R1, R2, R4,      0.7 s
                            interleaved ODUs; two 2-byte frames back to back; a queue    case 6
                            filled to 12 bytes; a burst that overflows a queue; a
                            pause that empties a queue inside a frame; short frames
@@ -194,8 +200,10 @@ run on RTL (Verilator, one thread, on a shared machine).
                            slot-1 frame whose first byte starts at bit 15 of a
                            row-4 flit; a whole frame, and then the last part of a
                            frame, that find no free slot, each followed by a frame
-                           start that is received whole
-   ``levels``              a BEI of 1 to 7 sent in exactly one frame, BEI/BIAE 9 to     case 1, case 3,  1.9 s
+                           start that is received whole; then two aborts handed
+                           from one framer stage to the next (below), with
+                           ``GCC_ABORT`` read before and after them
+   ``levels``              a BEI of 1 to 7 sent in exactly one frame, BEI/BIAE 9 to     case 1, case 3,  1.1 s
                            15 in every frame, disabled levels passed, LEVEL writes      scan mode
                            and GCC appends on one ODU at once, LEVEL writes against
                            flits of the same ODU; ``scan_mode`` raised in traffic
@@ -203,15 +211,15 @@ run on RTL (Verilator, one thread, on a shared machine).
                            fall, then the BIP-8 of the other ODUs of that BIP row;
                            register map (ID, STATUS, unmapped and read-only
                            addresses, level 7, bits above 7)
-   ``aps``                 all eight levels of eight ODUs, repeated writes to one       APS rules        1.1 s
+   ``aps``                 all eight levels of eight ODUs, repeated writes to one       APS rules        0.7 s
                            entry, writes against row-4 flits, the 1 us bound
    ``sideband``            malformed sideband flits of every kind, type 0 messages,     counters         0.5 s
                            GCC messages with a count of 0 or 7, counters read in
                            traffic and at rest
-   ``mixed`` seed 1 and 2  random mix of all of the above with gaps in the flit and     all              1.4 s,
-                           message streams                                                               2.8 s
-   ``core_reset`` seed 2   as ``core_reset`` with other clock phases                    R6, R7           2.2 s
-   ``msg_reset`` seed 3    as ``msg_reset`` with the message clock at exactly 2.0 ns    case 2           0.9 s
+   ``mixed`` seed 1 and 2  random mix of all of the above with gaps in the flit and     all              1.2 s,
+                           message streams                                                               1.9 s
+   ``core_reset`` seed 2   as ``core_reset`` with other clock phases                    R6, R7           1.2 s
+   ``msg_reset`` seed 3    as ``msg_reset`` with the message clock at exactly 2.0 ns    case 2           0.8 s
    ======================  ===========================================================  ===============  ======
 
 Sign-off takes at most twelve runs from a bench, and the three reset cases in
@@ -252,17 +260,37 @@ of a case is counted, and the case prints its number of checks and failures on a
                            before the reset
    ======================  ===========================================================  ======
 
-The times of the twelve runs are those of the bench check of a sign-off function
-run (lock, design, bench, coverage and mutants) made with the reset cases, on a
-machine shared with a layout run. Its twelve runs took 17.3 s together on RTL
-for 1.23 ms of simulated time (129 s with the build). The times of the reset
+The times of the twelve runs are those of the bench check of sign-off run s26
+(lock, design, bench, coverage and mutants, eight jobs), the times that
+Verilator reports for each run. Its twelve runs took 11.6 s together on RTL
+for 1.33 ms of simulated time (31 s with the build). The times of the reset
 cases are those of their own runs at 512 contexts, for 10, 8 and 21 us of
 simulated time.
 The scan-mode case adds 8 us of simulated time to ``levels``, and the GCC1
 alignment case and the full-drop case of case 6 run beside the other ``gcc``
-cases without lengthening the run (85 us). A run ends with a quiet phase
+cases without lengthening the run. The case of the handed-on aborts runs after
+them, and the run takes 110 us. A run ends with a quiet phase
 in which flits and messages stop for 2.5 us and every counter, STATUS and the
 queues in use are read and compared.
+
+The framer makes its 16 steps of a row-4 flit in four pipeline stages of four
+steps (specification, sections 2.1 and 2.2), and a stage that inserts a zero
+sends three of its own steps and hands the fourth to the next stage. The ``gcc``
+case of the handed-on aborts adds ODU 7 to the traffic with both channels idle
+since the clear sweep, so that their flags end at steps 7 and 15 of every row-4
+flit. Each channel gets a frame-start slot of the three bytes FF 7F F8 without a
+frame end, and GCC2 also a whole frame of four random bytes behind it. Row-4
+flits are held back until 3.5 us after the last of the three messages is taken,
+longer than the 3 us bound on appends. The data start at step 8 of the first
+row-4 flit after that, and after three inserted zeros the last data bit goes out
+at step 34 counted from step 0 of that flit (step 2 of the third flit's first
+stage), with five ones before it; the stage then sends a fourth zero at step 35
+and hands the NEXT step to the next stage. There GCC1 finds its queue empty (an
+underrun) and GCC2 finds the frame-start slot. ``GCC_ABORT`` must rise by two,
+the GCC2 frame must be received, and the scoreboard counts the aborts that come
+at the first step of a group of four steps whose group before sent an inserted
+zero: there must be two. With F0 in place of F8, the frame ends without the
+fourth zero and that count fails the run (a trial on the RTL).
 
 5 Interpretations
 =================
@@ -396,8 +424,11 @@ valid flit in 306 cycles, since every gate passes the clock. Section 3.2 holds
 the output only in operation, where ``scan_en`` is 0, so no check can expect
 one value there.
 
-Two survivors of an earlier mutant check are caught by cases added for them.
-They are listed in the table below.
+Four faults that passed every run are caught by cases added for them: two
+survivors of an earlier mutant check, and two one-line faults outside sign-off's
+draw that passed every run of commit ``df836ad``. For each, a copy of the RTL
+with the fault was put through the twelve runs. They are listed in the table
+below.
 
 .. table:: Earlier survivors caught by added cases
 
@@ -415,12 +446,33 @@ They are listed in the table below.
                                sent as 1. This needs a slot-1 frame whose      frame behind it follow, and the scoreboard
                                first byte starts at bit 15 of a row-4 flit,    confirms that the alignment was reached. The
                                which flags alone never give.                   hand-made mutant fails this run.
+   ``msg_port.sv:57``          ``message_taken`` keeps its value in a message  ``msg_reset`` and its seed-3 run. A type-0
+                               reset instead of clearing. After a reset        message and a whole GCC frame are each
+                               asserted just after an edge with                offered through a reset asserted 0.2 ns after
+                               ``msg_in_ready`` high, a message offered        an edge with ``msg_in_ready`` high.
+                               through the reset is written into its FIFO at   ``MSG_TYPE0`` rises by two, and the frame is
+                               the first edge after the release, where         received twice. The copy fails ``msg_reset``
+                               ``msg_in_ready`` is low, and again when it is   with 9 mismatches and 2 bench errors, and
+                               taken. An APS write held over the reset, as in  its seed-3 run with 16 and 2; the other ten
+                               ``msg_reset_edge``, is written twice with the   runs pass.
+                               same value, which no output shows.
+   ``hdlc_framer.sv:275``      A framer stage that inserts a zero hands its    ``gcc``. Two aborts handed on in this way,
+                               fourth step to the next stage, and the fault    one an underrun and one at a frame-start
+                               also counts that step's abort and slot discard  slot (section 4). ``GCC_ABORT`` rises by
+                               in the stage that hands it on. An abort in a    four for them. The copy fails ``gcc`` with 2
+                               handed-on NEXT step is counted twice in         mismatches and 1 bench error; the other
+                               ``GCC_ABORT``. The slot discard term cannot     eleven runs pass.
+                               differ: a slot discard comes at bit 7 of a
+                               flag, at least seven steps after the last step
+                               in DATA, NEXT or FCS, the only states in which
+                               a zero is inserted, and a handed-on step comes
+                               at most four steps after its stage's zero.
    ==========================  ==============================================  ==============================================
 
-The last mutant check, run as ``signoff run signoff/ohp_slice.toml --only
-lock,design,bench,coverage,mutants`` on the runs of section 4 with the reset
-cases, catches 27 of the 30 mutants of its main draw and 17 of the 20 control
-mutants, where sign-off asks for 26 and 14. Its draw has one mutant at
+The last mutant check, sign-off run s26 (``signoff run signoff/ohp_slice.toml
+--only lock,design,bench,coverage,mutants``) on the runs of section 4 with the
+reset cases and the two cases above, catches 27 of the 30 mutants of its main
+draw and 17 of the 20 control mutants, where sign-off asks for 26 and 14. Its draw has one mutant at
 ``bip_store.sv:112`` and two at ``hdlc_framer.sv:353``, all caught. Its survivors are the six of the
 first table.
 

@@ -45,8 +45,13 @@ Each figure names the run that made it (records in `runs/`). Run f21 ran
 `make signoff` in a fresh clone of commit `1b3123a`, updated during its ECO
 stages to `39a4005`, which adds the keep-out check, the testbench's reset
 cases and documents and changes no stage script, constraint or RTL
-statement; sign-off run s25 is its sign-off. Later commits add records and
-documents only. The RTL was frozen at commit
+statement; sign-off run s25 is its sign-off. Later commits add records,
+documents and two testbench cases (a message held over a message reset, and
+GCC aborts handed from one framer stage to the next), and change no RTL,
+constraint or stage script. Sign-off's lock, design, bench, coverage and
+mutant checks with those cases pass in run s26 (100% lines, 99.3% branches,
+mutants 90.0% and 85.0%); the layout checks were not run again on them.
+The RTL was frozen at commit
 `dfecb93` and changed at `1b3123a` for the port resets. Setup, hold, port
 timing, power and the block's Liberty models rest on the SRAMs'
 typical-only Liberty view, scaled to each corner (`doc/specification.rst`,
